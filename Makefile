@@ -4,6 +4,7 @@ BUILD ?= build
 export NUM_CORES ?= 4
 
 STAGE_MAKE = $(MAKE) --no-print-directory -f flow/stage.mk BUILD=$(BUILD)
+ROUTE_MAKE = $(MAKE) --no-print-directory -f flow/route.mk BUILD=$(BUILD)
 
 .PHONY: all ci-place check-floorplan check-floorplan-bad check-place check-place-bad
 
@@ -12,6 +13,7 @@ all: $(addsuffix -place,$(LEVELS))
 # STAGES BY LEVEL
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global_place $(1)-place $(1)-check
+.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-final
 $(1)-synth:
 	$(STAGE_MAKE) LEVEL=$(1) synth
 $(1)-floorplan: $(1)-synth
@@ -26,6 +28,14 @@ $(1)-place: $(1)-global_place
 	$(STAGE_MAKE) LEVEL=$(1) place
 $(1)-check: $(1)-place
 	$(STAGE_MAKE) LEVEL=$(1) check-place check-floorplan
+$(1)-cts: $(1)-place
+	$(ROUTE_MAKE) LEVEL=$(1) cts
+$(1)-global_route: $(1)-cts
+	$(ROUTE_MAKE) LEVEL=$(1) global_route
+$(1)-detail_route: $(1)-global_route
+	$(ROUTE_MAKE) LEVEL=$(1) detail_route
+$(1)-final: $(1)-detail_route
+	$(ROUTE_MAKE) LEVEL=$(1) final
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -112,3 +122,40 @@ ci-step-early-frr_top: ci-step-synth-frr_top
 $(addprefix ci-step-early-,$(CI_LEVELS)): ci-step-early-%:
 	@.ci/step --signoff --needs $(CI_NEEDS_$*) early-$* \
 	  signoff run signoff/$*.toml --early $(CI_EARLY_$*) --out $(BUILD)/signoff_early/$*
+include flow/targets.mk
+
+# FULL SIGN-OFF
+# Every level is rebuilt to its layout and judged whole, the partitions
+# first, because the top's run reads their verdicts. The project's own checks
+# follow. It takes hours, so CI leaves it out. Each step prints one result
+# line, as in CI, and the design is signed off only when every step passes.
+SIGNOFF_RESULTS := $(BUILD)/signoff_steps
+SIGNOFF_LEVELS := plane_monitor remap_engine frr_top
+SIGNOFF_CHECKS := targets targets-bad xcheck xcheck-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
+SIGNOFF_STEPS := $(addprefix final-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
+
+.PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff:
+	@rm -rf $(SIGNOFF_RESULTS)
+	@CI_RESULTS=$(SIGNOFF_RESULTS) $(MAKE) --no-print-directory -j 2 signoff-steps
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  grep -qsE '^PASS ' $(SIGNOFF_RESULTS)/$$step.result || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps not passed (SIGNOFF OPEN is not passed)"; \
+	[ $$failed -eq 0 ]
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+$(addprefix signoff-step-final-,$(SIGNOFF_LEVELS)): signoff-step-final-%:
+	@.ci/step final-$* $(MAKE) --no-print-directory $*-final
+signoff-step-final-frr_top: signoff-step-final-plane_monitor signoff-step-final-remap_engine
+
+$(addprefix signoff-step-signoff-,$(SIGNOFF_LEVELS)): signoff-step-signoff-%: signoff-step-final-%
+	@.ci/step --signoff --needs final-$* signoff-$* signoff run signoff/$*.toml
+signoff-step-signoff-frr_top: signoff-step-signoff-plane_monitor signoff-step-signoff-remap_engine
+
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%: signoff-step-final-frr_top
+	@.ci/step $* $(MAKE) --no-print-directory $*
+include flow/flat.mk
+include flow/sims.mk

@@ -3,7 +3,7 @@ VIEW_MAKE = $(MAKE) --no-print-directory -f flow/frr_top/views.mk BUILD=$(BUILD)
 
 define view_rules
 .PHONY: $(1)-views
-$(1)-views: $(1)-place
+$(1)-views: $(1)-final
 	$(VIEW_MAKE) LEVEL=$(1) views
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
@@ -12,6 +12,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/frr_top/stage.mk BUILD=$(BUILD)
 
 .PHONY: frr_top-synth frr_top-floorplan frr_top-pdn frr_top-scan frr_top-place frr_top-picture
+.PHONY: frr_top-cts frr_top-global_route frr_top-detail_route frr_top-final
 
 frr_top-synth:
 	$(TOP_MAKE) top-synth
@@ -25,3 +26,13 @@ frr_top-place: frr_top-scan
 	$(TOP_MAKE) top-place
 frr_top-picture: frr_top-place
 	$(TOP_MAKE) top-picture
+
+# From the clock tree on, the top takes the partitions' stages.
+frr_top-cts: frr_top-place
+	$(ROUTE_MAKE) LEVEL=frr_top cts
+frr_top-global_route: frr_top-cts
+	$(ROUTE_MAKE) LEVEL=frr_top global_route
+frr_top-detail_route: frr_top-global_route
+	$(ROUTE_MAKE) LEVEL=frr_top detail_route
+frr_top-final: frr_top-detail_route
+	$(ROUTE_MAKE) LEVEL=frr_top final

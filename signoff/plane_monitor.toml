@@ -3,8 +3,8 @@ design = "designs/plane_monitor.json"
 
 [files]
 synth = "build/plane_monitor/1_synth.v"
-odb = "build/plane_monitor/6_final.odb"
-gds = "build/plane_monitor/6_final.gds"
+odb = "build/plane_monitor/9_final.odb"
+gds = "build/plane_monitor/9_final.gds"
 
 # MODES
 [[mode]]

@@ -3,8 +3,8 @@ design = "designs/remap_engine.json"
 
 [files]
 synth = "build/remap_engine/1_synth.v"
-odb = "build/remap_engine/6_final.odb"
-gds = "build/remap_engine/6_final.gds"
+odb = "build/remap_engine/9_final.odb"
+gds = "build/remap_engine/9_final.gds"
 
 # MODES
 [[mode]]

@@ -29,6 +29,8 @@ FRR_VIEW_HOME ?= $(BUILD)
 FRR_VIEWS = $(foreach level,$(FRR_PARTITIONS),$(abspath $(FRR_VIEW_HOME))/$(level)/views/$(level))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(FRR_VIEWS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(FRR_VIEWS))
+export FRR_FAST_LIBS = $(addsuffix _fast.lib,$(FRR_VIEWS))
+export ADDITIONAL_GDS = $(addsuffix .gds,$(FRR_VIEWS))
 
 # FLOORPLAN
 # Heights of the three top logic strips, south to north, the least and greatest
@@ -61,6 +63,9 @@ export FRR_M9_CUT_PITCH = 0.114
 # PLACEMENT AND ROUTING LAYERS
 export FRR_PLACE_DENSITY = 0.55
 export FRR_MAX_FANOUT = 24
+# Repair buffers on nets that cross a partition stand over it, up to 35 um
+# from the nearest row, and legalization takes them that far.
+export FRR_MAX_DISPLACEMENT = 100 60
 # Share of the spine's length that the aggregator's group takes when it
 # stays in the spine, and the width of each skid buffer's box
 export FRR_CENTRE_SHARE = 0.35

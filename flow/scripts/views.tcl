@@ -70,15 +70,21 @@ read_sdc $model_sdc
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-set placed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-    set placed 1
-    break
+# A routed partition gives its extracted parasitics, and a placed one its
+# placement estimate.
+if {[info exists ::env(FRR_VIEW_SPEF)]} {
+  read_spef $::env(FRR_VIEW_SPEF)
+} else {
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set placed 1
+      break
+    }
   }
-}
-if {$placed} {
-  estimate_parasitics -placement
+  if {$placed} {
+    estimate_parasitics -placement
+  }
 }
 
 # The clock tree, once built, is in the model. Source latency is the parent's.

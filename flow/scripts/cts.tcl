@@ -1,0 +1,100 @@
+source [file dirname [info script]]/open_corners.tcl
+
+# LAYERS AND CELLS
+set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER)
+unset_dont_use [get_lib_cells SDFHx*]
+
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5
+# at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers around them and costs hold buffers at every SRAM
+# input. Their clock pins leave the root net for the tree build and then join
+# the leaf net of the nearest ungated register.
+set clock_port_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_port_net} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "CTS [llength $sram_pins] SRAM clock pins held off the tree"
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $::env(FRR_CLOCK_BUFFER) -buf_list $::env(FRR_CLOCK_BUFFER)
+
+# SRAM CLOCKS ON THE REGISTER TREE
+proc ungated_leaf {iterm} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+  }
+  return $net
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [ungated_leaf [$inst findITerm CLK]]
+  if {$net ne ""} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $net]
+  }
+}
+foreach iterm $sram_pins {
+  lassign [[$iterm getInst] getLocation] sram_x sram_y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# Hold is repaired at the fast corner with a margin for the difference
+# between this estimate and extracted wires.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLIES OF ADDED CELLS
+global_connect
+estimate_parasitics -placement
+write_db $::env(FRR_OUTPUT_DB)
+
+set stage cts
+source [file dirname [info script]]/stage_report.tcl
