@@ -297,16 +297,20 @@ module remap_bank #(
   logic insert_at_next;
   logic release_at_next;
 
-  assign sweep_next = (sweep_index == 8'(DEPTH - 1)) ? 8'd0 : sweep_index + 8'd1;
+  // The next index is a register of its own, one ahead of the visit, so the
+  // 256-way column read selects straight from flops rather than through the
+  // increment.
   assign insert_at_next = i1_valid && i1_slot == sweep_next;
   assign release_at_next = release_enable && l1_index == sweep_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_index <= 8'd0;
+      sweep_next <= 8'd1;
       sweep_valid <= 1'b0;
     end else begin
       sweep_index <= sweep_next;
+      sweep_next <= (sweep_next == 8'(DEPTH - 1)) ? 8'd0 : sweep_next + 8'd1;
       sweep_valid <= insert_at_next || (next_valid && !release_at_next);
     end
   end
