@@ -8,6 +8,39 @@ unset_dont_use [get_lib_cells SDFHx*]
 # at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# SCAN INPUT BUFFERS
+# The stitch joins a scan input straight to the SI pin of its first flop, and
+# hold repair never delays a net that a port drives. In the remap engine that
+# left 29 ps of hold open after the tree, so each such net gets a buffer at
+# its pin first.
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match "$::env(FRR_SCAN_IN)\\\[*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "SI"} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set index [string trim [string range [$bterm getName] [string length $::env(FRR_SCAN_IN)] end] {[]}]
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_input_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_input_buffered_$index"]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "CTS [$bterm getName] buffered by [$buffer getName]"
+}
+detailed_placement -max_displacement $displacement
+
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers around them and costs hold buffers at every SRAM
