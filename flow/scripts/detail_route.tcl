@@ -4,17 +4,12 @@ source [file dirname [info script]]/open_corners.tcl
 # DETAILED ROUTE
 # The run repeats exactly at a fixed thread count and seed.
 set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER)
-set route_args [list -bottom_routing_layer $::env(FRR_MIN_LAYER) -top_routing_layer $::env(FRR_MAX_LAYER) \
+set route_args [list \
   -output_drc $out_dir/8_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# A diode goes beside each gate that still breaks the ratio, and the router
-# then joins it.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
+# The platform has no antenna diode cell, so the check only reports.
 check_antennas -report_file $out_dir/8_antennas.rpt
 
 # SUPPLIES OF ADDED CELLS

@@ -6,39 +6,62 @@ source [file dirname [info script]]/open_corners.tcl
 # that, the routed tree of the remap engine spread from 258 to 410 ps of
 # latency to 303 to 522, so clock nets keep to M4 and above.
 set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock M4-$::env(FRR_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) $::env(FRR_ROUTE_ADJUSTMENT)
+# At the platform's 0.25 both partitions stopped in the incremental route
+# after repair with GRT-0232, and the router asked for 0.14.
+set_global_routing_layer_adjustment $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) 0.14
 unset_dont_use [get_lib_cells SDFHx*]
+
+# CLOCK WIRES
+# The tree builder gives its nets double spacing. In the monitor the router
+# then took the rule off net by net over 200 rounds of overflow removal, so
+# it goes before routing, and clock nets keep single spacing.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/7_congestion.rpt -allow_congestion -verbose
+file delete -force $out_dir/7_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-# Each repair re-routes only the nets that it touched.
-global_route -start_incremental
-repair_design
-detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $out_dir/7_congestion_design.rpt -allow_congestion
-estimate_parasitics -global_routing
+# Each repair re-routes only the nets that it touched. Where the first route
+# leaves overflow, each of those re-routes also rips up and routes again every
+# net through the overflowed cells, and the monitor's design repair had not
+# passed its first net group after 40 minutes. Such a design goes on with the
+# repair of the clock tree stage, and the routed database's ECO repairs it.
+set overflow [file exists $out_dir/7_congestion.rpt]
+if {$overflow} {
+  puts "GRT overflow left after the first route, so repair waits for the ECO"
+} else {
+  global_route -start_incremental
+  repair_design
+  detailed_placement -max_displacement $displacement
+  global_route -end_incremental -congestion_report_file $out_dir/7_congestion_design.rpt -allow_congestion
+  estimate_parasitics -global_routing
 
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
-unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
-set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
-detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $out_dir/7_congestion_timing.rpt -allow_congestion
-estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
+  unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+  set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  detailed_placement -max_displacement $displacement
+  global_route -end_incremental -congestion_report_file $out_dir/7_congestion_timing.rpt -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # ANTENNAS
-repair_antennas -iterations 5
+# The platform has no antenna diode cell, so the check only reports. A
+# repair_antennas call here found none (GRT-0246) and dropped the routes, so
+# the estimate after it failed with EST-0005.
 check_placement -verbose
 check_antennas -report_file $out_dir/7_antennas.rpt
 
 # SUPPLIES OF ADDED CELLS
 global_connect
-estimate_parasitics -global_routing
 write_db $::env(FRR_OUTPUT_DB)
 
 set stage 7_global_route
