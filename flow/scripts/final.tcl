@@ -2,7 +2,19 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
 
 # FILL
-filler_placement $::env(FRR_FILL_CELLS)
+# A gap takes filler of the threshold voltage beside it, and with RVT filler
+# alone the placer stopped at the first LVT row (DPL-0050), so each listed
+# cell comes in every threshold voltage that the design reads.
+set fill_cells {}
+foreach name $::env(FRR_FILL_CELLS) {
+  regsub {_R$} $name {} base
+  foreach vt {L R SL} {
+    if {[[ord::get_db] findMaster ${base}_$vt] ne "NULL"} {
+      lappend fill_cells ${base}_$vt
+    }
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
