@@ -67,14 +67,35 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(FRR_CLOCK_BUFFER) -buf_list $::env(FRR_CLOCK_BUFFER)
 
 # SRAM CLOCKS ON THE REGISTER TREE
+# A leaf is ungated when the walk from it back through the tree's buffers
+# reaches the clock port without passing a clock gate. Checking the leaf's
+# own driver alone let SRAM clocks join buffered gated branches, and the
+# final netlist then failed equivalence and the gate-level bench.
 proc ungated_leaf {iterm} {
-  set net [$iterm getNet]
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  set leaf [$iterm getNet]
+  set net $leaf
+  while {[llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
       return ""
     }
+    set input "NULL"
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set input [$candidate getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net $input
   }
-  return $net
+  return $leaf
 }
 set leaves {}
 foreach inst [$block getInsts] {
