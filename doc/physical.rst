@@ -4,8 +4,8 @@ Kunzite-FRR partition physical design
 The plane monitor and the remap engine are hardened as blocks in ASAP7 and
 placed by the top as abstracts. Each goes through ORFS synthesis and then
 through the project's own Tcl stages, which find every object by query. The
-databases that the top reads are ``build/plane_monitor/5_place.odb`` and
-``build/remap_engine/5_place.odb``.
+top reads views written from each partition's final database
+(``build/LEVEL/9_final.odb``) and its extracted parasitics.
 
 Flow
 ----
@@ -41,6 +41,22 @@ database, so a stage runs again only when the content of an input changes.
    * - place
      - ``place.tcl``
      - Design repair, legalization, setup repair, reports and picture
+   * - cts
+     - ``cts.tcl``
+     - Clock tree from the ``clk`` pin with SRAM clock pins on register
+       leaves, SDC read again on the propagated tree, design, setup and hold
+       repair
+   * - global_route
+     - ``global_route.tcl``
+     - Global route (clock nets on M4 and M5), repair on routed wires with
+       incremental re-route, antenna repair
+   * - detail_route
+     - ``detail_route.tcl``
+     - Detailed route at a fixed seed, antenna diodes and re-route
+   * - final
+     - ``final.tcl``
+     - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the
+       platform's merge
 
 We stitch the chains in the global placement session and repair in a fresh
 one. Repair in the same session as the stitch stopped with a segmentation
@@ -221,9 +237,11 @@ description in ``build/LEVEL/scan_chains.json`` says so.
 Placement
 ~~~~~~~~~
 
-* Signals and clocks route on M2 to M5. The routing stage takes the
-  platform's global-route adjustment of 0.25 on every layer, and global
-  placement keeps 0.5 in its own congestion estimate.
+* Signals route on M2 to M5 and clocks on M4 and M5. The place stage's
+  trial route takes the platform's global-route adjustment of 0.25, the
+  routing stage 0.14 (run record: clock tree and global route of the
+  partitions), and global placement keeps 0.5 in its own congestion
+  estimate.
 * Global placement is timing- and routability-driven at a target density of
   0.62.
 * Design repair, legalization, setup repair with up to 100% of the violating
@@ -324,6 +342,28 @@ partition run table has every run.
   ``remap-6``) ended SIGNOFF PARTIAL with lock, placement (taps),
   exceptions, constrained and sdc passed.
 
-What was not run: clock tree synthesis, routing, extraction and sign-off
-timing of the partitions. The SRAM views are typical only, so slack on paths
-through the macros is an estimate.
+Routed partitions (runs ``monitor-11`` and ``remap-9``, extracted
+parasitics, slow corner for setup and fast for hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 28
+
+   * - Partition
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Router violations
+     - Repair after global route
+   * - plane_monitor
+     - -389.1
+     - -153.3
+     - 0
+     - none, 27 overflowed edges
+   * - remap_engine
+     - -36.7
+     - -38.9
+     - 0
+     - design, setup and hold
+
+Neither partition closes yet, and no post-route ECO has run. The SRAM views
+are typical only, so slack on paths through the macros is an estimate.

@@ -164,6 +164,85 @@ Pictures of the placed partitions: ``plane_monitor_place.png`` and
 also writes the congestion heat map of its trial route beside the database
 (``place_congestion.png``).
 
+Routed partition runs
+=====================
+
+Each run takes a placed partition through ``make LEVEL-cts``,
+``LEVEL-global_route``, ``LEVEL-detail_route`` and ``LEVEL-final``. Timing is
+propagated: setup at the slow corner and hold at the fast one, from
+``build/LEVEL/STAGE_report.txt``. The clock tree and global route figures are
+on estimated wires, and the final ones on the parasitics that the final stage
+extracts. Overflow is the first global route's, DRC is the detailed router's
+count at the end. Area is the core and the cell area at the last stage
+reached. Record: clock tree and global route of the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 10 12 14 10 14 8
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Area (um2, core / cells)
+     - DRC
+   * - monitor-10
+     - clock tree; global route stopped at GRT-0232 after repair (adjustment 0.25), and again by hand at 0.14
+     - -17.6
+     - -362.7
+     - -12.3
+     - 376 at 0.25, 48 at 0.14
+     - 8,622 / 3,760
+     - not routed
+   * - remap-8
+     - clock tree; global route stopped at GRT-0232 after repair (0.25), probes with clocks on M2 to M5 (-173 ps) and M4 to M5 (-196 ps before repair)
+     - +2.8
+     - 0.0
+     - -35.6 (slow)
+     - 11 at 0.25, 0 at 0.14
+     - 21,596 / 6,475
+     - not routed
+   * - monitor-11
+     - final and GDS, no repair after global route (overflow)
+     - -389.1
+     - -74,783.9
+     - -153.3
+     - 27
+     - 8,622 / 3,758
+     - 0
+   * - remap-9
+     - final and GDS, registered ``sweep_next``
+     - -36.7
+     - -744.6
+     - -38.9
+     - 0
+     - 21,596 / 6,543
+     - 0
+
+Stage by stage, on the way to those finals:
+
+================== ================ ================ ================
+Run, stage         Setup WNS (ps)   Setup TNS (ps)   Hold WNS (ps)
+================== ================ ================ ================
+monitor-11 place   -4.1             -8.1             -10.9 (ideal)
+monitor-11 cts     -17.6            -362.7           -13.3
+monitor-11 grt     -323.5           -35,385.2        -177.1
+monitor-11 final   -389.1           -74,783.9        -153.3
+remap-9 place      +18.3            0.0              -7.9 (ideal)
+remap-9 cts        -0.0             -0.0             -9.1
+remap-9 grt        -57.6            -605.5           -17.8
+remap-9 final      -36.7            -744.6           -38.9
+================== ================ ================ ================
+
+Detailed routing took 7,099 s for the monitor on 4 threads and 6,240 s for
+the engine on 8, most of it in repeated rounds on the last few violations
+(``-droute_end_iter 64``). ``monitor-11`` and ``remap-9`` are the databases
+in ``build/LEVEL/9_final.odb`` that the whole sign-off runs read. Their
+pictures, ``plane_monitor_route.png`` and ``remap_engine_route.png``, were
+drawn by ``flow/scripts/image.tcl`` from those databases.
+
 Top runs
 ========
 
@@ -362,6 +441,14 @@ and the cell area of the top logic after placement, taps excluded.
      - 
      - not run
      - 85,315 / 4,473
+     - not routed
+   * - top-23
+     - clock tree on views written from the partitions' global route stage (``monitor-11``, ``remap-9``), partitions on the track grid; global route stopped in repair at GRT-0229 (record: clock tree and global route of the partitions)
+     - -100.8 (tree), -34.3 (placed)
+     - -11,141.1 (tree)
+     - -43.8 (tree)
+     - 0
+     - 85,315 / 4,372
      - not routed
 
 ``top-22`` is the database in ``build/frr_top/5_place.odb``, pictured in

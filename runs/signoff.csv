@@ -1,0 +1,40 @@
+name,figure,value
+plane_monitor,bench_cycles,7520
+plane_monitor,bench_detect_latency,11
+plane_monitor,bench_event_rate,1
+plane_monitor,bench_insert_rate,1
+plane_monitor,bench_lookup_latency,5
+plane_monitor,bench_lookup_rate,1
+plane_monitor,bench_range_depth,1024
+plane_monitor,bench_sweep_cycles,128
+plane_monitor,cell_area_um2,3757.6
+plane_monitor,core_area_um2,8622.03
+plane_monitor,die_area_um2,8832.56
+plane_monitor,excepted_endpoints,0
+plane_monitor,exceptions,2
+plane_monitor,hold_slack_ns,-0.153343
+plane_monitor,period_ns,0.84
+plane_monitor,power_mw,36.5552
+plane_monitor,setup_slack_ns,-0.389102
+plane_monitor,synth_cells,27080
+plane_monitor,timed_endpoints,15230
+plane_monitor,wire_length_um,220713
+remap_engine,bench_cycles,7520
+remap_engine,bench_detect_latency,11
+remap_engine,bench_event_rate,1
+remap_engine,bench_insert_rate,1
+remap_engine,bench_lookup_latency,5
+remap_engine,bench_lookup_rate,1
+remap_engine,bench_range_depth,1024
+remap_engine,bench_sweep_cycles,128
+remap_engine,cell_area_um2,6543.34
+remap_engine,core_area_um2,21596.1
+remap_engine,die_area_um2,22009.4
+remap_engine,excepted_endpoints,0
+remap_engine,exceptions,2
+remap_engine,hold_slack_ns,-0.037476
+remap_engine,period_ns,0.84
+remap_engine,setup_slack_ns,-0.036703
+remap_engine,synth_cells,44658
+remap_engine,timed_endpoints,27156
+remap_engine,wire_length_um,328884
