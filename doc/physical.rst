@@ -43,16 +43,21 @@ database, so a stage runs again only when the content of an input changes.
      - Design repair, legalization, setup repair, reports and picture
    * - cts
      - ``cts.tcl``
-     - Clock tree from the ``clk`` pin with SRAM clock pins on register
-       leaves, SDC read again on the propagated tree, design, setup and hold
-       repair
+     - Buffers at the scan input and output pins, clock tree from the ``clk``
+       pin with SRAM clock pins on ungated register leaves, SDC read again on
+       the propagated tree, design, setup and hold repair
    * - global_route
      - ``global_route.tcl``
-     - Global route (clock nets on M4 and M5), repair on routed wires with
-       incremental re-route, antenna repair
+     - Global route (clock nets on M4 and M5), repair on routed wires, then
+       an incremental re-route (remap engine) or a second whole route
+       (monitor and top), antenna check
    * - detail_route
      - ``detail_route.tcl``
-     - Detailed route at a fixed seed, antenna diodes and re-route
+     - Detailed route at a fixed seed, antenna check
+   * - eco
+     - ``eco.tcl``
+     - Repair on extracted wires, legalization of new and resized cells only,
+       re-route of the changed nets; not yet taken by the final stage
    * - final
      - ``final.tcl``
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the

@@ -4,24 +4,11 @@ else
 include flow/stage.mk
 endif
 
-# CLOCK TREE AND REPAIR
-# Margins are in ps. The hold margin covers the gap between the placement
-# estimate and extracted wires. The platform bars the HB delay cells with
-# *xp*, and hold repair alone takes them.
-export FRR_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
-export FRR_SETUP_MARGIN ?= 5
-export FRR_HOLD_MARGIN ?= 10
-export FRR_HOLD_CELLS ?= HB*xp67_ASAP7_75t_R
-export FRR_MAX_DISPLACEMENT ?= 27 27
+include flow/route_settings.mk
 
-# FILL
-export FRR_FILL_CELLS ?= DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                         DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-export FRR_FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+ROUTE_INPUTS := flow/route_settings.mk $(SCRIPTS)/open_corners.tcl $(SCRIPTS)/stage_report.tcl
 
-ROUTE_INPUTS := flow/route.mk $(SCRIPTS)/open_corners.tcl $(SCRIPTS)/stage_report.tcl
-
-.PHONY: cts global_route detail_route final
+.PHONY: cts global_route detail_route eco final
 
 cts:
 	$(call run_stage,6_cts,5_place,$(SCRIPTS)/cts.tcl $(ROUTE_INPUTS),\
@@ -34,6 +21,13 @@ global_route:
 detail_route:
 	$(call run_stage,8_detail_route,7_global_route,$(SCRIPTS)/detail_route.tcl $(ROUTE_INPUTS),\
 	  $(call openroad_stage,8_detail_route,7_global_route,detail_route))
+
+# The ECO repairs timing on the extracted wires of the routed database and
+# routes again only the nets that it changed. The final stage does not take
+# it yet.
+eco:
+	$(call run_stage,8_eco,8_detail_route,$(SCRIPTS)/eco.tcl $(ROUTE_INPUTS),\
+	  $(call openroad_stage,8_eco,8_detail_route,eco))
 
 # The final stage also streams the layout, by the platform's own merge of the
 # cells' GDS into the routed DEF.

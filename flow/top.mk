@@ -12,7 +12,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/frr_top/stage.mk BUILD=$(BUILD)
 
 .PHONY: frr_top-synth frr_top-floorplan frr_top-pdn frr_top-scan frr_top-place frr_top-picture
-.PHONY: frr_top-cts frr_top-global_route frr_top-detail_route frr_top-final
+.PHONY: frr_top-cts frr_top-global_route frr_top-detail_route frr_top-eco frr_top-final
 
 frr_top-synth:
 	$(TOP_MAKE) top-synth
@@ -34,5 +34,7 @@ frr_top-global_route: frr_top-cts
 	$(ROUTE_MAKE) LEVEL=frr_top global_route
 frr_top-detail_route: frr_top-global_route
 	$(ROUTE_MAKE) LEVEL=frr_top detail_route
+frr_top-eco: frr_top-detail_route
+	$(ROUTE_MAKE) LEVEL=frr_top eco
 frr_top-final: frr_top-detail_route
 	$(ROUTE_MAKE) LEVEL=frr_top final

@@ -39,6 +39,31 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "CTS [$bterm getName] buffered by [$buffer getName]"
 }
+
+# SCAN OUTPUT BUFFERS
+# The last flop of each chain drives its scan output with nothing between, so
+# the port's load lands on the flop. Each scan output gets a buffer at its pin.
+foreach bterm [$block getBTerms] {
+  if {![string match "$::env(FRR_SCAN_OUT)\\\[*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set index [string trim [string range [$bterm getName] [string length $::env(FRR_SCAN_OUT)] end] {[]}]
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_output_buffer_$index"]
+  set unbuffered [odb::dbNet_create $block "scan_output_unbuffered_$index"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $unbuffered
+  }
+  [$buffer findITerm A] connect $unbuffered
+  [$buffer findITerm Y] connect $net
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "CTS [$bterm getName] buffered by [$buffer getName]"
+}
 detailed_placement -max_displacement $displacement
 
 # SRAM CLOCK PINS

@@ -28,13 +28,25 @@ global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_conges
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-# Each repair re-routes only the nets that it touched. Where the first route
-# leaves overflow, each of those re-routes also rips up and routes again every
-# net through the overflowed cells, and the monitor's design repair had not
-# passed its first net group after 40 minutes. Such a design goes on with the
-# repair of the clock tree stage, and the routed database's ECO repairs it.
+# Each incremental repair re-routes only the nets that it touched. Where the
+# first route leaves overflow, each of those re-routes also rips up and routes
+# again every net through the overflowed cells, and the monitor's design
+# repair had not passed its first net group after 40 minutes. At the top the
+# incremental route after setup repair stopped with GRT-0229 (vertical edge
+# usage 65535, the largest 16-bit value). The monitor and the top therefore
+# repair on the first route's wires and then route every net again.
 set overflow [file exists $out_dir/7_congestion.rpt]
-if {$overflow} {
+if {$::env(FRR_GRT_REPAIR) eq "reroute"} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
+  unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+  set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  detailed_placement -max_displacement $displacement
+  file delete -force $out_dir/7_congestion_timing.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion_timing.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+} elseif {$overflow} {
   puts "GRT overflow left after the first route, so repair waits for the ECO"
 } else {
   global_route -start_incremental

@@ -1,0 +1,17 @@
+# CLOCK TREE AND REPAIR
+# Margins are in ps. The hold margin covers the gap between the placement
+# estimate and extracted wires. The platform bars the HB delay cells with
+# *xp*, and hold repair alone takes them.
+export FRR_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+export FRR_SETUP_MARGIN ?= 5
+export FRR_HOLD_MARGIN ?= 10
+export FRR_HOLD_CELLS ?= HB*xp67_ASAP7_75t_R
+export FRR_MAX_DISPLACEMENT ?= 27 27
+# The monitor and the top repair on the first route and then route again
+# (see global_route.tcl), and the engine re-routes incrementally.
+export FRR_GRT_REPAIR ?= $(if $(filter remap_engine,$(LEVEL)),incremental,reroute)
+
+# FILL
+export FRR_FILL_CELLS ?= DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                         DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FRR_FINAL_DEF = $(ORFS_RESULTS)/6_final.def

@@ -1,0 +1,116 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/open_corners.tcl
+
+# EXTRACTED WIRES
+# Routed nets are timed on their extracted parasitics. A net that repair adds
+# or changes falls back to the placement estimate that open_corners.tcl made.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_eco_routed.spef
+read_spef -corner slow $out_dir/8_eco_routed.spef
+read_spef -corner fast $out_dir/8_eco_routed.spef
+set stage 8_eco_routed
+source [file dirname [info script]]/stage_report.tcl
+
+# PINS BEFORE REPAIR
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The router's settings are those of the global route stage, which the
+# incremental route reads again.
+set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock M4-$::env(FRR_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) 0.14
+# Removing a buffer merges the routes of its two nets, and on the detailed
+# routes that merge stopped with GRT-0703, so no buffer is removed.
+global_route -start_incremental
+unset_dont_use [get_lib_cells SDFHx*]
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN) -skip_buffer_removal
+unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so only new and resized cells move
+# and the rest keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed or moved loses its wires and is routed again.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO $changed nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/8_eco_congestion.rpt -allow_congestion
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a net that repair did not
+# touch, whose access the moved cells changed. That net loses its wires too,
+# and the route runs again.
+set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER)
+set route_args [list \
+  -output_drc $out_dir/8_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  puts "ECO route again without the wires of [[$iterm getNet] getName], for $pin"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+
+# ANTENNAS
+# The platform has no antenna diode cell, so the check only reports.
+check_antennas -report_file $out_dir/8_eco_antennas.rpt
+
+write_db $::env(FRR_OUTPUT_DB)
