@@ -94,7 +94,7 @@ e+1   E1        Monitor input register at the south pins; SRAM read addresses
 e+2   E2        Both SRAMs of the path's pair read
 e+3   E3        Read data registered
 e+4   E4        Update computed and registered; the write port writes at e+5
-e+5   E5        Window sums registered
+e+5   E5        Window sums and threshold product registered
 e+6   E6        Ratio compared; report register at the north pins
 ===== ========= ====================================================================
 
@@ -129,9 +129,11 @@ bit decides everything the event does, including a report at e+6.
 Loss ratio
 ~~~~~~~~~~
 
-From the updated words, E5 holds the window sums SS (sum of the eight send
-counts, up to 2,040) and SL (sum of the eight loss counts, up to 1,016). At
-E6 the path crosses its threshold when both hold:
+From the updated words, E5 holds the window loss sum SL (sum of the eight
+loss counts, up to 1,016), and from the send sum SS (sum of the eight send
+counts, up to 2,040) it holds T x SS and whether SS reaches the minimum sends.
+T and the minimum sends are those of the LOSS register as it stands between
+e+4 and e+5. At E6 the path crosses its threshold when both hold:
 
 * SS is at least the minimum sends of the LOSS register, and
 * SL x 256 is greater than T x SS, where T is LOSS threshold (0 to 127).

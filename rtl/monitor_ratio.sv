@@ -14,9 +14,13 @@ module monitor_ratio (
   output logic        crossing
 );
 
-  // WINDOW SUMS
+  // WINDOW SUMS AND THRESHOLD PRODUCT
+  // The product and the minimum-sends test are taken before E5, so that E6
+  // keeps only the compare ahead of the report register.
   logic [10:0] send_total;
   logic [9:0]  loss_total;
+  logic [17:0] scaled_total;
+  logic        enough_total;
 
   always_comb begin
     send_total = '0;
@@ -27,9 +31,13 @@ module monitor_ratio (
     end
   end
 
+  assign scaled_total = 18'(threshold) * 18'(send_total);
+  assign enough_total = send_total >= 11'(minimum_sends);
+
   // E5 REGISTER
-  logic [10:0] send_sum;
+  logic [17:0] scaled_sends;
   logic [9:0]  loss_sum;
+  logic        enough_sends;
   logic        sum_clock;
 
   always_ff @(posedge clk) begin
@@ -49,16 +57,12 @@ module monitor_ratio (
 
   always_ff @(posedge sum_clock) begin
     sum_path <= update_path;
-    send_sum <= send_total;
+    scaled_sends <= scaled_total;
     loss_sum <= loss_total;
+    enough_sends <= enough_total;
   end
 
   // RATIO COMPARE
-  logic [17:0] scaled_losses;
-  logic [17:0] scaled_sends;
-
-  assign scaled_losses = {loss_sum, 8'd0};
-  assign scaled_sends = 18'(threshold) * 18'(send_sum);
-  assign crossing = (send_sum >= 11'(minimum_sends)) & (scaled_losses > scaled_sends);
+  assign crossing = enough_sends & ({loss_sum, 8'd0} > scaled_sends);
 
 endmodule

@@ -197,6 +197,8 @@ package frr_model_pkg;
     int          scan_pointer;
     int          threshold;
     int          min_sends;
+    int          compare_threshold;   // LOSS as it stood before this edge's writes
+    int          compare_min_sends;
     int          heartbeat_limit;
     int unsigned reports;
     event_t      updates [$];
@@ -222,6 +224,8 @@ package frr_model_pkg;
       scan_pointer = 252;
       threshold = 26;
       min_sends = 16;
+      compare_threshold = 26;
+      compare_min_sends = 16;
       heartbeat_limit = 3;
       reports = 0;
       updates.delete();
@@ -308,7 +312,7 @@ package frr_model_pkg;
       bit crossing;
       if (!active[check.path])
         return 1'b0;
-      crossing = check.send_sum >= min_sends && check.loss_sum * 256 > threshold * check.send_sum;
+      crossing = check.send_sum >= compare_min_sends && check.loss_sum * 256 > compare_threshold * check.send_sum;
       if (!crossing) begin
         loss_latch[check.path] = 1'b0;
         return 1'b0;
@@ -629,6 +633,12 @@ package frr_model_pkg;
       copy_mask = engine_mask;
       engine_mask = mask_register;
       mask_register = mask_update(policy, mask_register);
+
+      // The E6 compare takes the threshold product registered at E5.
+      foreach (planes[plane]) begin
+        planes[plane].compare_threshold = planes[plane].threshold;
+        planes[plane].compare_min_sends = planes[plane].min_sends;
+      end
 
       // CONFIGURATION OPERATIONS
       while (operations.size() > 0 && operations[0].cycle <= cycle)
