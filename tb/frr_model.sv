@@ -482,6 +482,7 @@ package frr_model_pkg;
     int unsigned  sweep_notifications;
     bit [3:0]     last_sweep_mask;
     int           last_sweep_cycles;
+    int           sweep_note_latency;
     bit [3:0]     last_mask_note;
     bit [3:0]     last_policy_note;
     bit           mask_note_seen;
@@ -493,6 +494,7 @@ package frr_model_pkg;
       depth = 2048;
       bank_size = 256;
       config_latency = 1;
+      sweep_note_latency = -1;
       depth_known = 1'b0;
       fail_count = 0;
       fail_prints = 0;
@@ -1392,7 +1394,9 @@ package frr_model_pkg;
     endfunction
 
     // NOTIFICATIONS
-    function void check_notification(bit [63:0] word, int cycle);
+    // idle_from is the first of the cycles before this one in which the port
+    // presented no word.
+    function void check_notification(bit [63:0] word, int cycle, int idle_from);
       read_tracker tracker;
       int found;
       bit matched;
@@ -1483,10 +1487,12 @@ package frr_model_pkg;
             for (int i = sweep_cursor; i < sweep_log.size() && found < 0; i++)
               if (sweep_log[i].mask_end == word[19:16] || sweep_log[i].mask_gain == word[19:16])
                 found = i;
-            if (found < 0)
+            if (found < 0) begin
               fail($sformatf("sweep notification for mask %04b matches no finished sweep", word[19:16]));
-            else
+            end else begin
               sweep_cursor = found + 1;
+              sweep_latency(sweep_log[found].cycle, cycle, idle_from, found == sweep_log.size() - 1);
+            end
           end
           sweep_notifications++;
           last_sweep_mask = word[19:16];
@@ -1502,6 +1508,9 @@ package frr_model_pkg;
             if (int'(word[43:40]) != tracker.target || int'(word[39:32]) != tracker.address)
               fail($sformatf("read notification %016x for target %0d register %02x, expected %0d %02x",
                              word, word[43:40], word[39:32], tracker.target, tracker.address));
+            else if (tracker.probe && !tracker.accepts(word[31:0]))
+              fail($sformatf("PROBE_DATA of handle %03x returned %08x, model allows %08b (bit 2 * plane + valid)",
+                             tracker.probe_handle, word[31:0], tracker.probe_values));
             else if (!tracker.accepts(word[31:0]))
               fail($sformatf("read of target %0d register %02x returned %08x, model has %0d value(s) from %08x, range %0h..%0h",
                              tracker.target, tracker.address, word[31:0], tracker.value_count,
@@ -1531,6 +1540,39 @@ package frr_model_pkg;
         end
         default: fail($sformatf("notification %016x of unknown type", word));
       endcase
+    endfunction
+
+    // SWEEP NOTIFICATION TIMING
+    // The path from the engine's status word to the port is not specified, so
+    // the first sweep of a run whose notification finds the port idle sets the
+    // latency, and every later one on an idle port must match it. A sweep ends
+    // at the edge of its last rewrite, RANGE_DEPTH/8 after its last gain. The
+    // status word passes only a few registers, so a first latency above 8
+    // cycles is taken as a late end.
+    function void sweep_latency(int end_cycle, int cycle, int idle_from, bit newest);
+      int latency = cycle - end_cycle;
+      if (!newest || idle_from > end_cycle)
+        return;
+      if (sweep_note_latency < 0) begin
+        sweep_note_latency = latency;
+        $display("SWEEP notification %0d cycles after the end of the sweep at %0d", latency, end_cycle);
+        if (latency > 8)
+          fail($sformatf("sweep ending at %0d notified %0d cycles later on an idle port", end_cycle, latency));
+      end else if (latency != sweep_note_latency) begin
+        fail($sformatf("sweep ending at %0d notified %0d cycles later on an idle port, %0d before", end_cycle,
+                       latency, sweep_note_latency));
+      end
+    endfunction
+
+    // Called in every cycle in which the port presents no word
+    function void sweep_wait(int cycle, int idle_from);
+      int end_cycle;
+      if (!sweeps_known || sweep_note_latency < 0 || sweep_cursor >= sweep_log.size())
+        return;
+      end_cycle = sweep_log[sweep_log.size() - 1].cycle;
+      if (cycle == end_cycle + sweep_note_latency && idle_from <= end_cycle)
+        fail($sformatf("sweep ending at %0d not notified %0d cycles later on an idle port", end_cycle,
+                       sweep_note_latency));
     endfunction
 
     function bit same_report(bit [39:0] expected, bit [39:0] seen);

@@ -140,6 +140,7 @@ module frr_tb;
   bit          notify_previous_valid = 1'b0;
   bit          notify_previous_accepted = 1'b0;
   bit [63:0]   notify_previous_data;
+  int          notify_idle_from = 0;
   int          lookup_latency_max = 0;
   bit          latency_tracking = 1'b1;
   int          handle_of_cycle [int];
@@ -469,8 +470,10 @@ module frr_tb;
       end else if (notify_previous_valid && !notify_previous_accepted) begin
         fail("notify_valid fell before the word was accepted");
       end
+      if (notify_valid !== 1'b1)
+        model.sweep_wait(k, notify_idle_from);
       if (notify_take) begin
-        model.check_notification(notify_data, k);
+        model.check_notification(notify_data, k, notify_idle_from);
         if (notify_data[63:60] == 4'd1)
           for (int plane = 0; plane < 4; plane++)
             if (notify_data[10 * plane + 9])
@@ -526,6 +529,8 @@ module frr_tb;
     notify_previous_valid = model_live && notify_flushed && notify_valid === 1'b1;
     notify_previous_accepted = notify_take;
     notify_previous_data = notify_data;
+    if (notify_valid === 1'b1)
+      notify_idle_from = k + 1;
 
     // words still presented from before a reset took effect are neither taken nor checked
     if (response_valid !== 1'b1)
@@ -579,6 +584,7 @@ module frr_tb;
     model_live = 1'b1;
     response_previous_valid = 1'b0;
     notify_previous_valid = 1'b0;
+    notify_idle_from = release_cycle;
     handle_of_cycle.delete();
     for (int plane = 0; plane < 4; plane++)
       for (int path = 0; path < 256; path++)
@@ -1302,10 +1308,56 @@ module frr_tb;
                      model.last_check_cycle + model.config_latency + 3, copies_cycle));
   endtask
 
+  // SWEEPS reads one after another from 24 cycles before the end of a sweep to 16 after it
+  task automatic sweeps_around(int end_cycle);
+    wait_cycle(end_cycle - 24);
+    while (cycle < end_cycle + 16) begin
+      packet_read(5, 8'h04);
+      packet_send();
+      config_wait();
+    end
+  endtask
+
   // Index that the sweep visits in the cycle after edge x
   function automatic int sweep_index(int x);
     return ((x - release_cycle - 2) % model.bank_size + model.bank_size) % model.bank_size;
   endfunction
+
+  // Reads every entry of the table through PROBE, two a packet. A probe
+  // answers only as the sweep passes its index, so each one names an index
+  // that the sweep reaches a few cycles after the read starts; one named too
+  // late waits a whole lap. The first read of a packet starts about 16 cycles
+  // after it is queued and the second about 8 after the first.
+  task automatic probe_walk(string what);
+    bit probed [8][256];
+    int left = 8 * model.bank_size;
+    int start = cycle;
+    int index;
+    int bank;
+    foreach (probed[b, i])
+      probed[b][i] = 1'b0;
+    while (left > 0 && cycle < max_cycles) begin
+      index = sweep_index(cycle + 17);
+      for (int k = 0; k < 2 && left > 0; k++) begin
+        bank = -1;
+        for (int step = 0; step < model.bank_size && bank < 0; step++) begin
+          for (int b = 7; b >= 0; b--)
+            if (!probed[b][index])
+              bank = b;
+          if (bank < 0)
+            index = (index + 1) % model.bank_size;
+        end
+        probed[bank][index] = 1'b1;
+        left--;
+        packet_write(5, 8'h02, 32'(bank * 256 + index));
+        packet_read(5, 8'h03);
+        index = (index + 9) % model.bank_size;
+      end
+      packet_send();
+      config_wait();
+    end
+    $display("PROBE %s: %0d entries in %0d cycles", what, 8 * model.bank_size, cycle - start);
+  endtask
 
   // Up to three inserts on a plane that fails, written at edges m+first,
   // m+first+1 and m+first+2 around the mask change at m, each into the entry that
@@ -1361,14 +1413,16 @@ module frr_tb;
     int        first_event;
     int        second_event;
     int        gain;
+    int        start;
     int        sample [$];
     bit [31:0] value;
-    max_cycles = 32000;
+    max_cycles = 45000;
     calibrate();
     section("sweep R1");
     for (int plane = 0; plane < 4; plane++)
       activate(plane, 0, 7);
     fill_to(model.depth);
+    probe_walk("full table");
 
     // R1: one bank read every cycle through the sweep
     lookup_bank = 2;
@@ -1423,7 +1477,10 @@ module frr_tb;
 
     // separate sweeps for failures a lap apart
     config_write(0, 8'h07, 32'h200);
-    wait_cycles(model.bank_size + 30);
+    gain = model.last_check_cycle + model.config_latency + 3;
+    start = cycle;
+    sweeps_around(gain + model.bank_size);
+    wait_cycle(start + model.bank_size + 30);
     config_write(0, 8'h07, 32'h002);
     wait_cycles(20);
     config_write(0, 8'h07, 32'h800);
@@ -2327,7 +2384,10 @@ module frr_tb;
   // two free slots, and lookups of the first bank at t+1 and at the edges in
   // held. The first bank's buffer is still full after t+3, so the insert at t+3
   // goes to the second bank only when lookups of the first hold it at t+2 and t+3.
-  task automatic buffer_case(int held [$], int expected);
+  // With lookups at t+1 and t+2 alone, the first bank's buffer is written into
+  // the bank at t+5, the edge at which the insert at t+3 loads it, so every
+  // insert of the case is read back.
+  task automatic buffer_case(int held [$], int expected, output int first);
     int banks [3];
     int start;
     int slot;
@@ -2361,15 +2421,29 @@ module frr_tb;
     if (handle_of_cycle.exists(start + 3) && handle_of_cycle[start + 3] / 256 != banks[expected])
       fail($sformatf("buffer case with lookups at 1 and %p: insert at t+3 in bank %0d, bank %0d expected", held,
                      handle_of_cycle[start + 3] / 256, banks[expected]));
+    first = banks[0];
+
+    // read back
+    for (int k = 0; k < 4; k++)
+      if (handle_of_cycle.exists(start + k)) begin
+        slot = handle_of_cycle[start + k];
+        lookup_queue.push_back(lookup_word(slot, model.hit_sequence(slot, 1'b1), 1'b0));
+        lookup_queue.push_back(lookup_word(slot, model.hit_sequence(slot, 1'b0), 1'b0));
+      end
+    while (lookup_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(12);
   endtask
 
   task automatic test_insert();
     int        handles [$];
+    int        first;
+    bit [7:0]  covered;
     int        start;
     int        accepted;
     int        risen;
     int        bank_order [$];
-    max_cycles = 24000;
+    max_cycles = 40000;
     calibrate();
     section("insert");
 
@@ -2384,6 +2458,7 @@ module frr_tb;
       @(posedge clk);
     lookup_mode = LOOKUP_NONE;
     wait_cycles(12);
+    probe_walk("after reset");
 
     // banks in turn
     start = cycle;
@@ -2458,10 +2533,18 @@ module frr_tb;
     wait_inserts();
 
     // R9: a full write buffer blocks its bank only under lookups at t-1 and t
-    buffer_case('{}, 0);
-    buffer_case('{2, 3}, 1);
-    buffer_case('{3}, 0);
-    buffer_case('{2}, 0);
+    buffer_case('{}, 0, first);
+    buffer_case('{2, 3}, 1, first);
+    buffer_case('{3}, 0, first);
+
+    // buffer written and loaded at one edge, in every bank
+    covered = 0;
+    for (int round = 0; round < 16 && covered != 8'hFF; round++) begin
+      buffer_case('{2}, 0, first);
+      covered[first] = 1'b1;
+    end
+    if (covered != 8'hFF)
+      fail($sformatf("buffer case reached banks %08b only", covered));
 
     // R11: a released handle misses at once, a second release of it frees nothing
     for (int i = 0; i < 8; i++) begin
