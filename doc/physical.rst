@@ -53,7 +53,8 @@ database, so a stage runs again only when the content of an input changes.
        (monitor and top), antenna check
    * - detail_route
      - ``detail_route.tcl``
-     - Detailed route at a fixed seed, antenna check
+     - Detailed route at a fixed seed (64 rounds in a partition, one in the
+       top's first pass), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, legalization of new and resized cells only,

@@ -11,6 +11,12 @@ export FRR_MAX_DISPLACEMENT ?= 27 27
 # (see global_route.tcl), and the engine re-routes incrementally.
 export FRR_GRT_REPAIR ?= $(if $(filter remap_engine,$(LEVEL)),incremental,reroute)
 
+# DETAILED ROUTE
+# Rounds of the detailed router. The top's first pass stops after the first
+# round, with its violations left, so that it reaches a layout and a whole
+# sign-off run; on 8 threads that round alone took about 35 minutes.
+export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),1,64)
+
 # FILL
 export FRR_FILL_CELLS ?= DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
