@@ -220,6 +220,22 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 21,596 / 6,543
      - 0
+   * - monitor-12
+     - global route, repair on the first route and a second whole route; stopped at detailed routing (record: loss compare of the monitor)
+     - -211.6
+     - -47,749.0
+     - -102.5
+     - not read
+     - 8,622 / 
+     - not routed
+   * - remap-10
+     - final and GDS, SRAM clocks on ungated leaves, scan output buffers
+     - -37.8
+     - -2,780.2
+     - -24.8
+     - 0
+     - 21,596 / 6,577
+     - 0
 
 Stage by stage, on the way to those finals:
 

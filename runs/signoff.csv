@@ -27,14 +27,15 @@ remap_engine,bench_lookup_latency,5
 remap_engine,bench_lookup_rate,1
 remap_engine,bench_range_depth,1024
 remap_engine,bench_sweep_cycles,128
-remap_engine,cell_area_um2,6543.34
+remap_engine,cell_area_um2,6577.4
 remap_engine,core_area_um2,21596.1
 remap_engine,die_area_um2,22009.4
 remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
-remap_engine,hold_slack_ns,-0.037476
+remap_engine,hold_slack_ns,-0.019847
 remap_engine,period_ns,0.84
-remap_engine,setup_slack_ns,-0.036703
+remap_engine,power_mw,70.6757
+remap_engine,setup_slack_ns,-0.037783
 remap_engine,synth_cells,44658
 remap_engine,timed_endpoints,27156
-remap_engine,wire_length_um,328884
+remap_engine,wire_length_um,329725

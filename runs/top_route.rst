@@ -1,0 +1,75 @@
+Routing the top
+===============
+
+Run ``top-24`` continues ``top-23`` from its placed database, which was built
+on views written from the partitions' global route databases of
+``monitor-11`` and ``remap-9``. The partitions' outlines and pins have not
+changed since, so the top's layout stands against their final views, while
+its repair was done against the earlier timing views.
+
+Clock tree
+----------
+
+The clock tree stage ran again with the buffers at the scan outputs and ended
+where ``top-23`` did: -100.8 ps of setup at the slow corner, -43.8 ps of hold
+at the fast corner and -58.3 ps of hold at the slow corner. The top's
+registers sit at about 700 ps of clock latency at the slow corner, because
+the tree balances them to the partitions' clock pins plus the insertion delay
+that the views give.
+
+Global route
+------------
+
+``top-23`` stopped in the incremental route after setup repair::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+  (54, 175) usage=65535 limit=3400
+
+The top (and the monitor) now repair on the first route's wires without the
+incremental router and then route every net a second time
+(``FRR_GRT_REPAIR = reroute``). The first route had no overflow. Repair took
+the setup slack from -232.5 ps over 1,235 endpoints to -125.9 ps over 50.
+Hold repair found 1,288 endpoints at up to -108.5 ps and stopped with
+RSZ-0064 with nearly all of them left. After the second route the stage
+reported -171.8 ps of setup, -57.0 ps of hold at the fast corner and
+-81.1 ps at the slow corner, in 2,751 s.
+
+The worst setup path enters at a plane event port and reaches the skid
+buffer's spare register through four hold cells::
+
+  clock network delay (propagated)                  778.8 reference
+  input external delay                              336.0
+  event3_data[30] (in)                             1116.7
+  hold6538/Y (HB4xp67_ASAP7_75t_R)                 1231.2
+  hold3207/Y (HB4xp67_ASAP7_75t_R)                 1361.5
+  input270/Y (BUFx2_ASAP7_75t_L)                   1396.7
+  hold6539/Y (HB4xp67_ASAP7_75t_R)                 1524.5
+  hold3208/Y (HB4xp67_ASAP7_75t_R)                 1652.6 arrival
+  clock network delay (propagated)                  686.4 capture
+  slack (VIOLATED)                                 -171.8
+
+and the worst hold path enters at ``config_data[9]``::
+
+  clock network delay (propagated)                  426.9 reference
+  u_decoder.gen_slot[0].stored_data[9]/D            445.1 arrival
+  clock network delay (propagated)                  490.1 capture
+  slack (VIOLATED)                                  -57.0
+
+The port budgets count from the mean register latency at each corner. The
+skid registers at the south edge are 92 ps earlier than that mean at the slow
+corner, and the decoder's registers at the west end 63 ps later than it at
+the fast corner. The extracted wire resistance is the same at both corners in
+ASAP7 while cell delay nearly halves at the fast one, so branches whose
+latency is mostly wire (the long runs to the south edge and the west end)
+move against the mean between the corners. Hold repair at the fast corner
+then puts delay that the slow corner cannot afford. The top's tree has to be
+balanced so that each port's registers keep their place against the mean at
+both corners; that is the next change to the top's clock stage.
+
+Detailed route
+--------------
+
+On 3 threads the router spent 8 minutes on pin access and reached 30% of its
+first round with 4,247 violations after 25 minutes. It was stopped, so that
+the monitor's detailed route had the memory, and started again on 8 threads
+once the remap engine's detailed route ended.
