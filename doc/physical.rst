@@ -348,8 +348,8 @@ partition run table has every run.
   ``remap-6``) ended SIGNOFF PARTIAL with lock, placement (taps),
   exceptions, constrained and sdc passed.
 
-Routed partitions (runs ``monitor-11`` and ``remap-9``, extracted
-parasitics, slow corner for setup and fast for hold):
+Routed partitions (runs ``monitor-11`` and ``remap-10``, extracted
+parasitics from the final stage, slow corner for setup and fast for hold):
 
 .. list-table::
    :header-rows: 1
@@ -366,10 +366,15 @@ parasitics, slow corner for setup and fast for hold):
      - 0
      - none, 27 overflowed edges
    * - remap_engine
-     - -36.7
-     - -38.9
+     - -37.8
+     - -24.8
      - 0
-     - design, setup and hold
+     - design, setup and hold, incremental re-route
 
-Neither partition closes yet, and no post-route ECO has run. The SRAM views
+The monitor's rebuild with the threshold product at E5 (``monitor-13``)
+stood at -139.2 ps of setup and -66.2 ps of hold after global route, now
+with design, setup and hold repair on the first route and a second whole
+route, and its detailed route had not ended when these notes were written.
+Neither partition closes yet, and the post-route ECO stage is not yet part of
+the flow (run record: post-route ECO trial). The SRAM views
 are typical only, so slack on paths through the macros is an estimate.

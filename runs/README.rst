@@ -236,6 +236,14 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 21,596 / 6,577
      - 0
+   * - monitor-13
+     - global route on the RTL with the threshold product at E5, no overflow; detailed route at 5 violations and still running when recorded (record: loss compare of the monitor)
+     - -139.2
+     - -14,817.8
+     - -66.2
+     - 0
+     - 8,622 / 
+     - not finished
 
 Stage by stage, on the way to those finals:
 
@@ -466,6 +474,14 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 85,315 / 4,372
      - not routed
+   * - top-24
+     - two rounds of detailed routing, final stage on views of the partitions' global route; GDS merge stopped, since the monitor's views have no layout yet (record: routing the top)
+     - -203.0 (final)
+     - -30,422.0 (final)
+     - -57.2 fast, -77.5 slow (final)
+     - 0
+     - 85,315 / 4,519 (global route)
+     - 3,547 router violations
 
 ``top-22`` is the database in ``build/frr_top/5_place.odb``, pictured in
 ``frr_top_place.png``. It meets the placement target of -42 ps or better.

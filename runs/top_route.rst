@@ -73,3 +73,25 @@ On 3 threads the router spent 8 minutes on pin access and reached 30% of its
 first round with 4,247 violations after 25 minutes. It was stopped, so that
 the monitor's detailed route had the memory, and started again on 8 threads
 once the remap engine's detailed route ended.
+
+On 8 threads the router took 2,463 s. The setting of one round gave two
+(``-droute_end_iter 1`` ends after the round numbered 1), and the route ended
+with 3,547 violations::
+
+  Completing 100% with 3320 violations.
+  [INFO DRT-0199]   Number of violations = 3547.
+
+Final stage
+-----------
+
+The final stage wrote the database, netlist and extracted SPEF, and read
+-203.0 ps of setup (TNS -30,422 ps) at the slow corner, -57.2 ps of hold at
+the fast corner and -77.5 ps at the slow corner. Its layout merge stopped::
+
+  ERROR: RuntimeError: Unable to open file: .../plane_monitor/views//plane_monitor.gds
+
+because the monitor's views were still those written from its global route
+database, which has no layout. The merge, the top's sign-off run and the
+flat timing across the levels wait for the monitor's final views
+(``monitor-13``), whose detailed route was at 5 violations when this record
+was written. None of them has run.
