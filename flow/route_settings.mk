@@ -14,8 +14,10 @@ export FRR_GRT_REPAIR ?= $(if $(filter remap_engine,$(LEVEL)),incremental,rerout
 # DETAILED ROUTE
 # Rounds of the detailed router. The top's first pass stops after the first
 # round, with its violations left, so that it reaches a layout and a whole
-# sign-off run; on 8 threads that round alone took about 35 minutes.
-export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),1,64)
+# sign-off run; on 8 threads that round alone took about 35 minutes. The
+# monitor stops after 32 rounds: monitor-13 reached 7 violations by then and
+# still had 5 at the 42nd, about an hour later.
+export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),1,$(if $(filter plane_monitor,$(LEVEL)),32,64))
 
 # FILL
 export FRR_FILL_CELLS ?= DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \

@@ -8,36 +8,56 @@ unset_dont_use [get_lib_cells SDFHx*]
 # at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# BUFFERS AT PINS
+# A new buffer goes at a point that is clamped into the core, and the next
+# detailed placement legalizes it.
+set core [$block getCoreArea]
+
+proc place_at {inst x y} {
+  global core
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Puts a buffer between one load pin and the rest of its net.
+proc buffer_load {load master name x y} {
+  global block
+  set net [$load getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  place_at $buffer $x $y
+  return $buffer
+}
+
+proc port_index {bterm prefix} {
+  return [string trim [string range [$bterm getName] [string length $prefix] end] {[]}]
+}
+
 # SCAN INPUT BUFFERS
 # The stitch joins a scan input straight to the SI pin of its first flop, and
 # hold repair never delays a net that a port drives. In the remap engine that
 # left 29 ps of hold open after the tree, so each such net gets a buffer at
 # its pin first.
-set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
+set pin_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   if {![string match "$::env(FRR_SCAN_IN)\\\[*" [$bterm getName]]} {
     continue
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
+  set loads [[$bterm getNet] getITerms]
   if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "SI"} {
     continue
   }
-  set load [lindex $loads 0]
-  set index [string trim [string range [$bterm getName] [string length $::env(FRR_SCAN_IN)] end] {[]}]
-  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_input_buffer_$index"]
-  set buffered [odb::dbNet_create $block "scan_input_buffered_$index"]
-  $load disconnect
-  $load connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
   set pin_box [$bterm getBBox]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_buffer_master getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "CTS [$bterm getName] buffered by [$buffer getName]"
+  set index [port_index $bterm $::env(FRR_SCAN_IN)]
+  buffer_load [lindex $loads 0] $pin_buffer_master "scan_input_buffer_$index" [$pin_box xMin] [$pin_box yMin]
+  puts "CTS [$bterm getName] buffered"
 }
 
 # SCAN OUTPUT BUFFERS
@@ -48,8 +68,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set index [string trim [string range [$bterm getName] [string length $::env(FRR_SCAN_OUT)] end] {[]}]
-  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_output_buffer_$index"]
+  set index [port_index $bterm $::env(FRR_SCAN_OUT)]
+  set buffer [odb::dbInst_create $block $pin_buffer_master "scan_output_buffer_$index"]
   set unbuffered [odb::dbNet_create $block "scan_output_unbuffered_$index"]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -58,20 +78,61 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $unbuffered
   [$buffer findITerm Y] connect $net
   set pin_box [$bterm getBBox]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_buffer_master getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "CTS [$bterm getName] buffered by [$buffer getName]"
+  place_at $buffer [$pin_box xMin] [$pin_box yMin]
+  puts "CTS [$bterm getName] buffered"
 }
+
+# SRAM INPUT BUFFERS
+# An SRAM input whose net also feeds logic gets a buffer of its own beside
+# the macro. Hold repair then delays the SRAM's branch alone: on monitor-13
+# it put its delay cells at the E4 register outputs, which also feed the
+# forwarding path, and cost that path setup.
+proc outside_edge {macro pin_box} {
+  set macro_box [$macro getBBox]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    return [expr {[$macro_box xMin] - [$master getWidth]}]
+  }
+  return [$macro_box xMax]
+}
+
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_port_net [[$block findBTerm clk] getNet]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $clock_port_net || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2 || [tied $net]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    buffer_load $iterm $pin_buffer_master "sram_input_buffer_$sram_buffers" \
+      [outside_edge $inst $pin_box] [$pin_box yMin]
+    incr sram_buffers
+  }
+}
+puts "CTS $sram_buffers SRAM inputs buffered"
 detailed_placement -max_displacement $displacement
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers around them and costs hold buffers at every SRAM
 # input. Their clock pins leave the root net for the tree build and then join
-# the leaf net of the nearest ungated register.
-set clock_port_net [[$block findBTerm clk] getNet]
+# the tree beside the leaf of the nearest ungated register.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
@@ -133,20 +194,51 @@ foreach inst [$block getInsts] {
     lappend leaves [list $x $y $net]
   }
 }
-foreach iterm $sram_pins {
-  lassign [[$iterm getInst] getLocation] sram_x sram_y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+# Each SRAM gets a tree buffer of its own, fed from the net that feeds the
+# chosen leaf's buffer, so that it is clocked at the leaf's level. Hung on the
+# leaf itself, the two register-file clock pins took its slew to 265 ps on
+# monitor-13 and launched the forwarding registers late.
+proc leaf_driver_input {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          return [$input getNet]
+        }
+      }
     }
   }
-  $iterm connect $best
-  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  return $leaf
+}
+
+set sram_clock_master [[ord::get_db] findMaster $::env(FRR_CLOCK_BUFFER)]
+set sram_clock_nets [dict create]
+foreach iterm $sram_pins {
+  set sram [$iterm getInst]
+  if {![dict exists $sram_clock_nets [$sram getName]]} {
+    lassign [$sram getLocation] sram_x sram_y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign $leaf x y net
+      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    set index [dict size $sram_clock_nets]
+    set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$index"]
+    set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [leaf_driver_input $best]
+    [$buffer findITerm Y] connect $clock_net
+    set pin_box [$iterm getBBox]
+    place_at $buffer [outside_edge $sram $pin_box] [$pin_box yMin]
+    dict set sram_clock_nets [$sram getName] $clock_net
+    puts "CTS [$sram getName] clocked by [$buffer getName] from [[leaf_driver_input $best] getName]"
+  }
+  $iterm connect [dict get $sram_clock_nets [$sram getName]]
 }
 
 # CONSTRAINTS AFTER THE TREE
