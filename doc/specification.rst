@@ -94,8 +94,9 @@ e+1   E1        Monitor input register at the south pins; SRAM read addresses
 e+2   E2        Both SRAMs of the path's pair read
 e+3   E3        Read data registered
 e+4   E4        Update computed and registered; the write port writes at e+5
-e+5   E5        Window sums and threshold product registered
-e+6   E6        Ratio compared; report register at the north pins
+e+5   E5        Window sums registered
+e+6   E6        Threshold product and minimum-sends test registered
+e+7   E7        Ratio compared; report register at the north pins
 ===== ========= ====================================================================
 
 Up to three earlier updates of the same path can be in flight when an event
@@ -124,16 +125,16 @@ because the update used the epoch number from before the tick. A heartbeat
 clears the path's heartbeat age and heartbeat latch at e+4 and leaves both
 words unchanged. An event of a reserved kind or of an inactive path changes
 nothing. An event reads its path's ACTIVE bit between e+2 and e+3, and that
-bit decides everything the event does, including a report at e+6.
+bit decides everything the event does, including a report at e+7.
 
 Loss ratio
 ~~~~~~~~~~
 
 From the updated words, E5 holds the window loss sum SL (sum of the eight
-loss counts, up to 1,016), and from the send sum SS (sum of the eight send
-counts, up to 2,040) it holds T x SS and whether SS reaches the minimum sends.
-T and the minimum sends are those of the LOSS register as it stands between
-e+4 and e+5. At E6 the path crosses its threshold when both hold:
+loss counts, up to 1,016) and the send sum SS (sum of the eight send counts,
+up to 2,040). E6 holds T x SS and whether SS reaches the minimum sends, with
+T and the minimum sends of the LOSS register as it stands between e+5 and
+e+6. At E7 the path crosses its threshold when both hold:
 
 * SS is at least the minimum sends of the LOSS register, and
 * SL x 256 is greater than T x SS, where T is LOSS threshold (0 to 127).
@@ -146,8 +147,8 @@ than 127 losses among at most 255 sends, which is a ratio above 127/255; a
 window that mixes such an epoch with clean ones reads low by the lost excess.
 
 A crossing of an active path whose loss latch is clear sends a report (cause
-0) and sets the latch at e+6. An acknowledgment that leaves the path not
-crossing clears its loss latch at e+6, and the path may report again later.
+0) and sets the latch at e+7. An acknowledgment that leaves the path not
+crossing clears its loss latch at e+7, and the path may report again later.
 
 Heartbeats
 ~~~~~~~~~~
@@ -157,7 +158,7 @@ Heartbeats
 scanner visits one path a cycle, 0 to 255 in turn. When the visited path is
 active, its heartbeat latch is clear and its heartbeat age is at least
 HB_LIMIT, it sends a report (cause 1) and sets the latch. A loss report at
-E6 takes the report register first, and the scanner then stays on the same
+E7 takes the report register first, and the scanner then stays on the same
 path for the next cycle. So every path over the limit is reported within 256
 cycles plus the number of loss reports in that time.
 
@@ -351,13 +352,13 @@ Report spine and health aggregator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each monitor's report register drives a spine register beside the
-aggregator at the die's centre (*e+7* for the event of edge *e*). The
+aggregator at the die's centre (*e+8* for the event of edge *e*). The
 aggregator keeps for each plane a list of eight report entries, each with a
 path, the time it was written and a state: pending, counted or endpoint. It
 also keeps a copy of every monitor's ACTIVE registers, which the
 configuration bus writes with them.
 
-At the edge after a report reaches the spine register (*e+8*):
+At the edge after a report reaches the spine register (*e+9*):
 
 * A report for a path that already has a valid entry in its plane's list is
   ignored.
@@ -378,7 +379,7 @@ heartbeats stop on every plane is seen on every plane before any of its
 reports counts.
 
 A plane's policy is met when its list holds at least POLICY valid counted
-entries. The policy bit is then set at that same edge (*e+8* for a loss
+entries. The policy bit is then set at that same edge (*e+9* for a loss
 report). Policy bits stay set until configuration clears them.
 
 At each edge the mask is recomputed from the policy bits. Planes whose policy
@@ -387,8 +388,8 @@ policy bit is set and which is not masked joins the mask while fewer than
 three planes are masked. So the last healthy plane is never masked, reports of
 one cycle resolve in plane order, and a blocked failure of the last healthy
 plane is applied at the edge after another plane is cleared. The mask is
-registered at *e+9* and drives ``failed_mask`` of the remap engine, which
-registers it at *e+10* and loads the L3 mask copies at *e+11*.
+registered at *e+10* and drives ``failed_mask`` of the remap engine, which
+registers it at *e+11* and loads the L3 mask copies at *e+12*.
 
 A write of 1 to MASK bit q clears plane q's policy bit and its list, and
 re-arms monitor q as a REARM write does. A write of 1 to MASK bit 8+q sets
@@ -398,9 +399,9 @@ Detection latency
 ~~~~~~~~~~~~~~~~~
 
 An acknowledgment accepted at edge *e* that meets its plane's policy changes
-the L3 mask copies at *e+11*, so lookups accepted at *e+8* and later see the
-new mask, and those accepted at *e+7* and earlier do not. The limit is 13.
-The stages are the skid, E1 to E6, the spine, the aggregator, the mask
+the L3 mask copies at *e+12*, so lookups accepted at *e+9* and later see the
+new mask, and those accepted at *e+8* and earlier do not. The limit is 13.
+The stages are the skid, E1 to E7, the spine, the aggregator, the mask
 register, the engine's input register and the L3 copies.
 
 Notification queue

@@ -1,4 +1,4 @@
-// Window sums and loss ratio compare of an updated path.
+// Window sums, threshold product and loss ratio compare of an updated path.
 module monitor_ratio (
   input  logic        clk,
   input  logic        reset,
@@ -14,13 +14,9 @@ module monitor_ratio (
   output logic        crossing
 );
 
-  // WINDOW SUMS AND THRESHOLD PRODUCT
-  // The product and the minimum-sends test are taken before E5, so that E6
-  // keeps only the compare ahead of the report register.
+  // WINDOW SUMS
   logic [10:0] send_total;
   logic [9:0]  loss_total;
-  logic [17:0] scaled_total;
-  logic        enough_total;
 
   always_comb begin
     send_total = '0;
@@ -31,12 +27,44 @@ module monitor_ratio (
     end
   end
 
-  assign scaled_total = 18'(threshold) * 18'(send_total);
-  assign enough_total = send_total >= 11'(minimum_sends);
-
   // E5 REGISTER
-  logic [17:0] scaled_sends;
+  logic        total_valid;
+  logic [7:0]  total_path;
+  logic [10:0] send_sum;
   logic [9:0]  loss_sum;
+  logic        total_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= update_valid;
+    end
+  end
+
+  clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (update_valid),
+    .scan_en   (scan_en),
+    .gated_clk (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    total_path <= update_path;
+    send_sum <= send_total;
+    loss_sum <= loss_total;
+  end
+
+  // THRESHOLD PRODUCT AND MINIMUM SENDS
+  logic [17:0] scaled_total;
+  logic        enough_total;
+
+  assign scaled_total = 18'(threshold) * 18'(send_sum);
+  assign enough_total = send_sum >= 11'(minimum_sends);
+
+  // E6 REGISTER
+  logic [17:0] scaled_sends;
+  logic [9:0]  compare_losses;
   logic        enough_sends;
   logic        sum_clock;
 
@@ -44,25 +72,25 @@ module monitor_ratio (
     if (reset) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= update_valid;
+      sum_valid <= total_valid;
     end
   end
 
   clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (update_valid),
+    .enable    (total_valid),
     .scan_en   (scan_en),
     .gated_clk (sum_clock)
   );
 
   always_ff @(posedge sum_clock) begin
-    sum_path <= update_path;
+    sum_path <= total_path;
     scaled_sends <= scaled_total;
-    loss_sum <= loss_total;
+    compare_losses <= loss_sum;
     enough_sends <= enough_total;
   end
 
   // RATIO COMPARE
-  assign crossing = enough_sends & ({loss_sum, 8'd0} > scaled_sends);
+  assign crossing = enough_sends & ({compare_losses, 8'd0} > scaled_sends);
 
 endmodule

@@ -311,7 +311,7 @@ module plane_monitor (
     e4_window <= update_window;
   end
 
-  // E5 SUMS AND E6 COMPARE
+  // E5 SUMS, E6 PRODUCT AND E7 COMPARE
   logic       sum_valid;
   logic [7:0] sum_path;
   logic       crossing;

@@ -197,7 +197,9 @@ package frr_model_pkg;
     int          scan_pointer;
     int          threshold;
     int          min_sends;
-    int          compare_threshold;   // LOSS as it stood before this edge's writes
+    int          product_threshold;   // LOSS as it stood before this edge's writes
+    int          product_min_sends;
+    int          compare_threshold;   // LOSS as it stood before the previous edge's writes
     int          compare_min_sends;
     int          heartbeat_limit;
     int unsigned reports;
@@ -224,6 +226,8 @@ package frr_model_pkg;
       scan_pointer = 252;
       threshold = 26;
       min_sends = 16;
+      product_threshold = 26;
+      product_min_sends = 16;
       compare_threshold = 26;
       compare_min_sends = 16;
       heartbeat_limit = 3;
@@ -297,7 +301,7 @@ package frr_model_pkg;
       sends[path][epoch] = 8'(total_sends);
       losses[path][epoch] = 7'(total_losses);
       epoch_age[path] = 0;
-      check.cycle = cycle + 2;
+      check.cycle = cycle + 3;
       check.path = path;
       check.send_sum = 0;
       check.loss_sum = 0;
@@ -636,10 +640,13 @@ package frr_model_pkg;
       engine_mask = mask_register;
       mask_register = mask_update(policy, mask_register);
 
-      // The E6 compare takes the threshold product registered at E5.
+      // The E7 compare uses the product registered at E6, which took LOSS as
+      // it stood before the previous edge's writes.
       foreach (planes[plane]) begin
-        planes[plane].compare_threshold = planes[plane].threshold;
-        planes[plane].compare_min_sends = planes[plane].min_sends;
+        planes[plane].compare_threshold = planes[plane].product_threshold;
+        planes[plane].compare_min_sends = planes[plane].product_min_sends;
+        planes[plane].product_threshold = planes[plane].threshold;
+        planes[plane].product_min_sends = planes[plane].min_sends;
       end
 
       // CONFIGURATION OPERATIONS
@@ -710,7 +717,7 @@ package frr_model_pkg;
         plane_model monitor = planes[plane];
         monitor_valid[plane] = 1'b0;
 
-        // E6 loss checks
+        // E7 loss checks
         while (monitor.checks.size() > 0 && monitor.checks[0].cycle <= cycle) begin
           check = monitor.checks.pop_front();
           if (monitor.loss_check(check)) begin

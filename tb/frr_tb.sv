@@ -12,6 +12,7 @@ module frr_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int EVENT_TO_COPIES = 12;   // an event at e that meets a policy reaches the L3 copies at e+12
 
   // CLOCK AND RESET
   real  period_ns = 0.84;
@@ -849,6 +850,9 @@ module frr_tb;
         detect_latency_max = watch_first + 3 - event_cycle;
       if (watch_first + 3 - event_cycle > 13)
         fail("detection latency above the limit of 13");
+      if (watch_first + 3 - event_cycle < EVENT_TO_COPIES)
+        fail($sformatf("a lookup accepted at e+%0d saw the new mask, before the copies change at e+%0d",
+                       watch_first - event_cycle, EVENT_TO_COPIES));
     end
     watch_handle = -1;
     lookup_mode = saved_mode;
@@ -1430,7 +1434,7 @@ module frr_tb;
     wait_cycles(20);
     lossy_acks(1, 0, 4);
     wait_marked(1);
-    gain = marked_cycle[1] + 11;
+    gain = marked_cycle[1] + EVENT_TO_COPIES;
     clear_at(4'b0010, gain + model.bank_size);
     $display("SWEEP plane 1 gained at %0d, cleared at copies %0d", gain, model.last_check_cycle + model.config_latency + 3);
     lookup_mode = LOOKUP_NONE;
@@ -1452,8 +1456,8 @@ module frr_tb;
       fail($sformatf("second failure event taken at %0d, intended %0d", marked_cycle[3], second_event));
 
     // each plane is cleared at its own sweep bound, plane 0 while plane 3 is still masked
-    clear_at(4'b0001, first_event + 11 + model.bank_size);
-    clear_at(4'b1000, marked_cycle[3] + 11 + model.bank_size);
+    clear_at(4'b0001, first_event + EVENT_TO_COPIES + model.bank_size);
+    clear_at(4'b1000, marked_cycle[3] + EVENT_TO_COPIES + model.bank_size);
     lookup_mode = LOOKUP_NONE;
     scan_table();
     expect_read(5, 8'h04, {16'(model.bank_size), 16'd2}, "SWEEPS after a failure at the last slot");
@@ -1500,7 +1504,7 @@ module frr_tb;
     wait_cycles(model.bank_size);
     lossy_acks(2, 0, 4);
     wait_marked(2);
-    gain = marked_cycle[2] + 11;
+    gain = marked_cycle[2] + EVENT_TO_COPIES;
     wait_cycle(gain + model.bank_size + 10);
     insert_auto = 1'b0;
     insert_queue.delete();
