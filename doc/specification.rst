@@ -162,7 +162,10 @@ E7 takes the report register first, and the scanner then stays on the same
 path for the next cycle. So every path over the limit is reported within 256
 cycles plus the number of loss reports in that time.
 
-REARM clears every loss and heartbeat latch at the write edge.
+REARM clears every loss and heartbeat latch at the write edge. A clear wins
+over a report at the same edge, whether it comes from REARM, from making the
+path active or from a heartbeat: the report is still sent, decided on the
+latch as it stood before the edge, and the latch is left clear.
 
 Reports
 ~~~~~~~
@@ -437,7 +440,13 @@ Configuration decoder
 The decoder hunts for a header, collects the packet's operations, compares the
 check word, and then carries out the operations one at a time on a registered
 configuration bus that reaches the top's registers, each monitor and the remap
-engine. A write takes one cycle. A read waits for the target's
+engine. A write takes one cycle. It loads the top's own settings at the edge
+that carries it out, and a MASK write sets or clears policy bits one edge
+later. A write to a monitor or to the remap engine takes effect two edges
+after the top's settings, because the bus is registered once at the top and
+once at the partition's pins. So a LOSS, HB_LIMIT, ACTIVE or REARM write
+takes effect one edge after a MASK write in the same place of a packet would.
+A read waits for the target's
 ``config_rvalid`` and then for the read-data source of the queue to be free.
 The rules for errors and ``config_ready`` are in the interface document.
 
