@@ -2,7 +2,6 @@
 module monitor_ratio (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_en,
   input  logic        update_valid,
   input  logic [7:0]  update_path,
   input  logic [63:0] counter_word,
@@ -28,11 +27,13 @@ module monitor_ratio (
   end
 
   // E5 REGISTER
+  // The compare stages take the free clock. Behind a gate they were clocked
+  // 107 ps after the report and scanner registers on monitor-14, and the path
+  // from the E6 register through the latch array to those missed by 47 ps.
   logic        total_valid;
   logic [7:0]  total_path;
   logic [10:0] send_sum;
   logic [9:0]  loss_sum;
-  logic        total_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -42,14 +43,7 @@ module monitor_ratio (
     end
   end
 
-  clock_gate u_total_gate (
-    .clk       (clk),
-    .enable    (update_valid),
-    .scan_en   (scan_en),
-    .gated_clk (total_clock)
-  );
-
-  always_ff @(posedge total_clock) begin
+  always_ff @(posedge clk) begin
     total_path <= update_path;
     send_sum <= send_total;
     loss_sum <= loss_total;
@@ -66,7 +60,6 @@ module monitor_ratio (
   logic [17:0] scaled_sends;
   logic [9:0]  compare_losses;
   logic        enough_sends;
-  logic        sum_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,14 +69,7 @@ module monitor_ratio (
     end
   end
 
-  clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (total_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sum_clock)
-  );
-
-  always_ff @(posedge sum_clock) begin
+  always_ff @(posedge clk) begin
     sum_path <= total_path;
     scaled_sends <= scaled_total;
     compare_losses <= loss_sum;

@@ -319,7 +319,6 @@ module plane_monitor (
   monitor_ratio u_ratio (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (scan_en),
     .update_valid  (e4_write),
     .update_path   (e4_path),
     .counter_word  (e4_counter),
