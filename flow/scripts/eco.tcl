@@ -67,47 +67,32 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# WIRES OF CHANGED NETS
-# A net whose pins changed or moved loses its wires and is routed again.
+# WIRES
+# Routed again from the guides. Keeping the wires of unchanged nets and
+# routing only the changed ones reached 1.68 million violations in the first
+# round on remap-10, with markers on nets that repair never touched, so every
+# signal net now loses its wires and keeps its guide.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr changed
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
 }
-puts "ECO $changed nets to route again"
+puts "ECO $changed nets changed by repair"
 global_route -end_incremental -congestion_report_file $out_dir/8_eco_congestion.rpt -allow_congestion
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of a net that repair did not
-# touch, whose access the moved cells changed. That net loses its wires too,
-# and the route runs again.
 set_routing_layers -signal $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER) -clock $::env(FRR_MIN_LAYER)-$::env(FRR_MAX_LAYER)
-set route_args [list \
-  -output_drc $out_dir/8_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $message
-  }
-  puts "ECO route again without the wires of [[$iterm getNet] getName], for $pin"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
+detailed_route -output_drc $out_dir/8_eco_drc.rpt -droute_end_iter $::env(FRR_DRT_END_ITER) -or_seed 42 -verbose 1
 
 # ANTENNAS
 # The platform has no antenna diode cell, so the check only reports.
