@@ -29,6 +29,7 @@ package frr_model_pkg;
   typedef struct {
     int        cycle;
     bit [63:0] data;
+    bit        active;      // ACTIVE bit of the path as the event read it
   } event_t;
 
   typedef struct {
@@ -205,6 +206,11 @@ package frr_model_pkg;
     int unsigned reports;
     event_t      updates [$];
     check_t      checks [$];
+    operation_t  writes [$];
+
+    // CLEARS OF THE CURRENT EDGE
+    bit          rearmed;
+    bit          activated [256];
 
     function new();
       reset();
@@ -234,6 +240,10 @@ package frr_model_pkg;
       reports = 0;
       updates.delete();
       checks.delete();
+      writes.delete();
+      rearmed = 1'b0;
+      foreach (activated[path])
+        activated[path] = 1'b0;
     endfunction
 
     function void write_active(int word, bit [31:0] bits);
@@ -245,6 +255,7 @@ package frr_model_pkg;
           heartbeat_age[path] = 0;
           loss_latch[path] = 1'b0;
           heartbeat_latch[path] = 1'b0;
+          activated[path] = 1'b1;
         end
         if (!bits[b])
           heartbeat_age[path] = 0;
@@ -264,6 +275,32 @@ package frr_model_pkg;
         loss_latch[path] = 1'b0;
         heartbeat_latch[path] = 1'b0;
       end
+      rearmed = 1'b1;
+    endfunction
+
+    // Configuration writes that reach the monitor at this edge
+    function void apply_writes(int cycle);
+      operation_t op;
+      rearmed = 1'b0;
+      foreach (activated[path])
+        activated[path] = 1'b0;
+      while (writes.size() > 0 && writes[0].cycle <= cycle) begin
+        op = writes.pop_front();
+        if (op.address < 8) begin
+          write_active(op.address, op.data);
+        end else if (op.address == 8'h08) begin
+          threshold = int'(op.data[6:0]);
+          min_sends = int'(op.data[25:16]);
+        end else if (op.address == 8'h09) begin
+          heartbeat_limit = int'(op.data[3:0]);
+        end else if (op.address == 8'h0A) begin
+          rearm();
+        end
+      end
+    endfunction
+
+    function bit cleared(int path);
+      return rearmed || activated[path];
     endfunction
 
     // Acknowledgment update at E4 with the epoch number before any tick of the same edge
@@ -312,30 +349,15 @@ package frr_model_pkg;
       checks.push_back(check);
     endfunction
 
-    function bit loss_check(check_t check);
-      bit crossing;
-      if (!active[check.path])
-        return 1'b0;
-      crossing = check.send_sum >= compare_min_sends && check.loss_sum * 256 > compare_threshold * check.send_sum;
-      if (!crossing) begin
-        loss_latch[check.path] = 1'b0;
-        return 1'b0;
-      end
-      if (loss_latch[check.path])
-        return 1'b0;
-      loss_latch[check.path] = 1'b1;
-      return 1'b1;
+    function bit crossing(check_t check);
+      return check.send_sum >= compare_min_sends && check.loss_sum * 256 > compare_threshold * check.send_sum;
     endfunction
 
     function bit scan(output bit [7:0] path);
       int limit = heartbeat_limit == 0 ? 1 : heartbeat_limit;
       path = 8'(scan_pointer);
       scan_pointer = (scan_pointer + 1) % 256;
-      if (active[path] && !heartbeat_latch[path] && heartbeat_age[path] >= limit) begin
-        heartbeat_latch[path] = 1'b1;
-        return 1'b1;
-      end
-      return 1'b0;
+      return active[path] && !heartbeat_latch[path] && heartbeat_age[path] >= limit;
     endfunction
   endclass
 
@@ -382,8 +404,8 @@ package frr_model_pkg;
     // TICKS
     int          epoch_counter;
     int          heartbeat_counter;
-    bit [4:0]    epoch_tick_pipe;
-    bit [4:0]    heartbeat_tick_pipe;
+    bit [5:0]    epoch_tick_pipe;
+    bit [5:0]    heartbeat_tick_pipe;
     int          epoch_number;
 
     plane_model  planes [4];
@@ -465,6 +487,7 @@ package frr_model_pkg;
     int          last_check_cycle;
     bit          last_check_good;
     operation_t  operations [$];
+    operation_t  landings [$];
     read_tracker reads [$];
     bit [31:0]   last_read_value;
     int          last_read_cycle;
@@ -541,10 +564,10 @@ package frr_model_pkg;
       hold = 8192;
       timeout = 1024;
       error_count = 0;
-      // The tick counters leave reset two edges after the model and count from
-      // 0 where the model counts from 1, so they start one behind.
-      epoch_counter = -1;
-      heartbeat_counter = -1;
+      // The first tick after reset reaches the monitors' ages period + 4 edges
+      // after the first edge with rst_n high.
+      epoch_counter = 0;
+      heartbeat_counter = 0;
       epoch_tick_pipe = 0;
       heartbeat_tick_pipe = 0;
       epoch_number = 0;
@@ -600,6 +623,7 @@ package frr_model_pkg;
       last_word_cycle = cycle;
       last_check_cycle = -1;
       operations.delete();
+      landings.delete();
       reads.delete();
       report_words.delete();
       report_items.delete();
@@ -649,6 +673,15 @@ package frr_model_pkg;
         planes[plane].product_min_sends = planes[plane].min_sends;
       end
 
+      // POLICY BITS AND REMAP SETTINGS
+      for (int i = 0; i < landings.size(); )
+        if (landings[i].cycle <= cycle) begin
+          land(landings[i]);
+          landings.delete(i);
+        end else begin
+          i++;
+        end
+
       // CONFIGURATION OPERATIONS
       while (operations.size() > 0 && operations[0].cycle <= cycle)
         execute(operations.pop_front(), cycle);
@@ -678,10 +711,10 @@ package frr_model_pkg;
         north_path[plane] = monitor_path[plane];
       end
 
-      // a tick reaches the monitors' ages four edges after its counter ends the period
-      epoch_tick_pipe = {epoch_tick_pipe[3:0], epoch_tick};
-      heartbeat_tick_pipe = {heartbeat_tick_pipe[3:0], heartbeat_tick};
-      step_monitors(cycle, epoch_tick_pipe[4], heartbeat_tick_pipe[4]);
+      // a tick reaches the monitors' ages five edges after its counter ends the period
+      epoch_tick_pipe = {epoch_tick_pipe[4:0], epoch_tick};
+      heartbeat_tick_pipe = {heartbeat_tick_pipe[4:0], heartbeat_tick};
+      step_monitors(cycle, epoch_tick_pipe[5], heartbeat_tick_pipe[5]);
       step_aggregator(cycle);
       step_sweep(cycle);
       step_table(cycle);
@@ -692,7 +725,7 @@ package frr_model_pkg;
         events_late[plane] = in_event_valid[plane];
         if (in_event_valid[plane]) begin
           events_count[plane]++;
-          planes[plane].updates.push_back('{cycle, in_event_data[plane]});
+          planes[plane].updates.push_back('{cycle, in_event_data[plane], 1'b0});
         end
       end
 
@@ -711,16 +744,26 @@ package frr_model_pkg;
     function void step_monitors(int cycle, bit epoch_tick, bit heartbeat_tick);
       event_t update;
       check_t check;
+      int loss_paths [$];
+      bit loss_crossings [$];
       int heartbeat_paths [$];
+      int scan_report;
+      bit crossing;
       bit [7:0] path;
       for (int plane = 0; plane < 4; plane++) begin
         plane_model monitor = planes[plane];
         monitor_valid[plane] = 1'b0;
+        loss_paths.delete();
+        loss_crossings.delete();
+        scan_report = -1;
 
-        // E7 loss checks
+        // E7 loss checks on the latches as they stood before this edge
         while (monitor.checks.size() > 0 && monitor.checks[0].cycle <= cycle) begin
           check = monitor.checks.pop_front();
-          if (monitor.loss_check(check)) begin
+          crossing = monitor.crossing(check);
+          loss_paths.push_back(check.path);
+          loss_crossings.push_back(crossing);
+          if (crossing && !monitor.loss_latch[check.path]) begin
             monitor_valid[plane] = 1'b1;
             monitor_cause[plane] = 1'b0;
             monitor_path[plane] = 8'(check.path);
@@ -733,29 +776,47 @@ package frr_model_pkg;
             monitor_valid[plane] = 1'b1;
             monitor_cause[plane] = 1'b1;
             monitor_path[plane] = path;
+            scan_report = int'(path);
           end
         end
         if (monitor_valid[plane])
           monitor.reports++;
 
+        // The writes of this edge go in before the latches that its reports
+        // set, so that a REARM or an activation at the report edge leaves them
+        // clear.
+        monitor.apply_writes(cycle);
+        foreach (loss_paths[i])
+          if (!monitor.cleared(loss_paths[i]))
+            monitor.loss_latch[loss_paths[i]] = loss_crossings[i];
+        if (scan_report >= 0 && !monitor.cleared(scan_report))
+          monitor.heartbeat_latch[scan_report] = 1'b1;
+
+        // ACTIVE read between e+2 and e+3
+        foreach (monitor.updates[i])
+          if (monitor.updates[i].cycle + 2 == cycle)
+            monitor.updates[i].active = monitor.active[monitor.updates[i].data[55:48]];
+
         // E4 updates
         heartbeat_paths.delete();
         while (monitor.updates.size() > 0 && monitor.updates[0].cycle + 4 <= cycle) begin
           update = monitor.updates.pop_front();
-          if (monitor.active[update.data[55:48]]) begin
+          if (update.active) begin
             if (update.data[63:62] == 2'd0)
               monitor.update_ack(update.data, epoch_number, cycle);
             else if (update.data[63:62] == 2'd1)
               heartbeat_paths.push_back(int'(update.data[55:48]));
           end
         end
+
+        // ticks; a heartbeat or an activation at the same edge leaves the age at 0
         if (epoch_tick)
           for (int p = 0; p < 256; p++)
             if (monitor.epoch_age[p] < 8)
               monitor.epoch_age[p]++;
         if (heartbeat_tick)
           for (int p = 0; p < 256; p++)
-            if (monitor.active[p] && monitor.heartbeat_age[p] < 15)
+            if (monitor.active[p] && !monitor.activated[p] && monitor.heartbeat_age[p] < 15)
               monitor.heartbeat_age[p]++;
         foreach (heartbeat_paths[i]) begin
           monitor.heartbeat_age[heartbeat_paths[i]] = 0;
@@ -1220,8 +1281,9 @@ package frr_model_pkg;
     endfunction
 
     function void step_decoder(int cycle);
-      bit [31:0] word;
-      bit        written;
+      bit [31:0]  word;
+      bit         written;
+      operation_t operation;
       if (collecting && cycle - last_word_cycle > timeout) begin
         config_error(1);
         collecting = 1'b0;
@@ -1243,19 +1305,29 @@ package frr_model_pkg;
           config_error(2);
           return;
         end
-        // The edge at which a read samples its register is not specified, so
-        // its tracker takes every value from the edge after the check word, or
-        // from the last earlier write of its packet.
+        // A write is carried out one edge before a MASK write in its place would
+        // change the policy bits. The edge at which a read samples its register
+        // is not specified, so its tracker takes every value from the edge after
+        // the check word or, behind a write of its packet, from the edge by which
+        // that write has reached its partition.
         written = 1'b0;
-        for (int op = 0; op < needed / 2; op++)
-          if (packet_words[2 * op][31] || written) begin
-            operations.push_back('{cycle + config_latency + op, packet_words[2 * op][31],
-                                   int'(packet_words[2 * op][19:16]), int'(packet_words[2 * op][7:0]),
-                                   packet_words[2 * op + 1]});
+        for (int op = 0; op < needed / 2; op++) begin
+          operation.write = packet_words[2 * op][31];
+          operation.target = int'(packet_words[2 * op][19:16]);
+          operation.address = int'(packet_words[2 * op][7:0]);
+          operation.data = operation.write ? packet_words[2 * op + 1] : 32'd0;
+          if (operation.write) begin
+            operation.cycle = cycle + config_latency - 1 + op;
+            operations.push_back(operation);
             written = 1'b1;
-          end else
-            execute('{cycle + 1 + op, 1'b0, int'(packet_words[2 * op][19:16]),
-                      int'(packet_words[2 * op][7:0]), 32'd0}, cycle + 1 + op);
+          end else if (written) begin
+            operation.cycle = cycle + config_latency + op;
+            operations.push_back(operation);
+          end else begin
+            operation.cycle = cycle + 1 + op;
+            execute(operation, operation.cycle);
+          end
+        end
         return;
       end
       if (word[31:24] != 8'hA5)
@@ -1307,35 +1379,54 @@ package frr_model_pkg;
              8'h05: window = int'(op.data[15:0]);
              8'h06: hold = int'(op.data[15:0]);
              8'h07: begin
+               landings.push_back('{cycle + 1, 1'b1, 0, 8'h07, op.data});
                for (int plane = 0; plane < 4; plane++)
-                 if (op.data[plane]) begin
-                   policy[plane] = 1'b0;
-                   clear_list(plane);
-                   planes[plane].rearm();
-                 end
-               for (int plane = 0; plane < 4; plane++)
-                 if (op.data[8 + plane])
-                   policy[plane] = 1'b1;
+                 if (op.data[plane])
+                   planes[plane].writes.push_back('{cycle + 2, 1'b1, plane + 1, 8'h0A, 32'd0});
              end
              8'h08: timeout = int'(op.data[15:0]);
              default: ;
            endcase
         1, 2, 3, 4: begin
-          plane_model monitor = planes[op.target - 1];
-          if (op.address < 8)
-            monitor.write_active(op.address, op.data);
-          else if (op.address == 8'h08) begin
-            monitor.threshold = int'(op.data[6:0]);
-            monitor.min_sends = int'(op.data[25:16]);
-          end else if (op.address == 8'h09)
-            monitor.heartbeat_limit = int'(op.data[3:0]);
-          else if (op.address == 8'h0A)
-            monitor.rearm();
+          op.cycle = cycle + 2;
+          planes[op.target - 1].writes.push_back(op);
         end
-        5: if (op.address == 8'h02)
-             probe_handle = op.data[10:0];
+        5: begin
+          op.cycle = cycle + 2;
+          landings.push_back(op);
+        end
         default: ;
       endcase
+    endfunction
+
+    // A MASK write's policy bits one edge after the write, and a remap write two edges after it
+    function void land(operation_t op);
+      if (op.target == 0 && op.address == 8'h07) begin
+        for (int plane = 0; plane < 4; plane++)
+          if (op.data[plane]) begin
+            policy[plane] = 1'b0;
+            clear_list(plane);
+          end
+        for (int plane = 0; plane < 4; plane++)
+          if (op.data[8 + plane])
+            policy[plane] = 1'b1;
+      end else if (op.target == 5 && op.address == 8'h02) begin
+        probe_handle = op.data[10:0];
+      end
+    endfunction
+
+    function bit writes_pending();
+      if (operations.size() > 0 || landings.size() > 0)
+        return 1'b1;
+      foreach (planes[plane])
+        if (planes[plane].writes.size() > 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Edge at which write op of the last packet reaches a monitor or the remap engine
+    function int partition_edge(int op = 0);
+      return last_check_cycle + config_latency + 1 + op;
     endfunction
 
     function bit [31:0] register_value(int target, int address);

@@ -665,7 +665,7 @@ module frr_tb;
 
   task automatic config_wait(int limit = 3000);
     int start = cycle;
-    while ((config_queue.size() > 0 || model.operations.size() > 0 || model.reads.size() > 0 ||
+    while ((config_queue.size() > 0 || model.writes_pending() || model.reads.size() > 0 ||
             config_ready !== 1'b1) && cycle < start + limit)
       @(posedge clk);
     if (cycle >= start + limit)
@@ -871,7 +871,8 @@ module frr_tb;
 
   // CALIBRATION
   // The decoder's latency from check word to write is not specified, so each run measures it once
-  // from a MASK write and the model applies every later write with that latency.
+  // from a MASK write. The model carries out every later write one edge before the policy bits
+  // of a MASK write would change, and a write to a partition lands one edge after them.
   task automatic calibrate();
     bit [31:0] value;
     int handle;
@@ -1862,7 +1863,7 @@ module frr_tb;
     packet_write(1, 8'h03, 32'h0000_00F0);
     packet_send();
     config_wait();
-    activation = model.last_check_cycle + model.config_latency;
+    activation = model.partition_edge();
     wait_cycle(activation + 3 * 100 + 256 + 150);
     for (int path = 100; path <= 103; path++) begin
       if (report_arrival[0][path] < 0)
@@ -1895,6 +1896,131 @@ module frr_tb;
     loss_sweep();
     heartbeat_sweep();
     report_overflow();
+    write_edges();
+    heartbeat_rearm_edge();
+  endtask
+
+  // Sends the staged packet so that its first write reaches its partition at
+  // edge target. The check word follows the header at send + words + 1, and
+  // the write reaches the partition config_latency + 1 edges after it.
+  task automatic write_at(int target);
+    int send = target - packet_staging.size() - 2 - model.config_latency;
+    if (send < cycle)
+      fail($sformatf("write planned for edge %0d is already too late at cycle %0d", target, cycle));
+    wait_cycle(send);
+    packet_send();
+    config_wait();
+    if (model.partition_edge() != target)
+      fail($sformatf("write reached its partition at %0d, planned at %0d", model.partition_edge(), target));
+  endtask
+
+  // An event accepted at e and the staged packet's first write landing at e + offset
+  task automatic event_against_write(int plane, bit [63:0] word, int offset);
+    int accept = cycle + 30;
+    int start;
+    marked_cycle[plane] = -1;
+    fork
+      begin
+        wait_cycle(accept);
+        event_queue_push(plane, word, 1'b1);
+      end
+      write_at(accept + offset);
+    join
+    start = cycle;
+    while (marked_cycle[plane] < 0 && cycle < start + 100)
+      @(posedge clk);
+    if (marked_cycle[plane] != accept)
+      fail($sformatf("event on plane %0d accepted at %0d, planned at %0d", plane, marked_cycle[plane], accept));
+    wait_cycles(20);
+  endtask
+
+  // Writes that land around the edges at which an event reads ACTIVE and
+  // LOSS, and REARM at the edge of a loss report. Each acknowledgment takes a
+  // path of its own unless it builds on the one before.
+  task automatic write_edges();
+    int        reported;
+    int        path;
+    int        offsets [3] = '{2, 3, 7};
+    bit [31:0] bits;
+    section("monitor write edges");
+    config_write(0, 8'h05, 0);   // reports never enter the lists
+    activate(0, 200, 202);
+    activate(1, 210, 211);
+    activate(2, 220, 222);
+
+    // LOSS threshold 26 in place of 50 from e+4, e+5 and e+6 of an
+    // acknowledgment of 15 lost in 100, which crosses 26 and not 50
+    config_write(1, 8'h08, 32'h0010_0032);
+    for (int offset = 4; offset <= 6; offset++) begin
+      reported = model.planes[0].reports;
+      packet_write(1, 8'h08, 32'h0010_001A);
+      event_against_write(0, ack_word(196 + offset, 100, 15), offset);
+      expect_reports(0, reported + (offset <= 5 ? 1 : 0),
+                     $sformatf("LOSS threshold 26 from e+%0d, compare on LOSS between e+5 and e+6", offset));
+      config_write(1, 8'h08, 32'h0010_0032);
+    end
+
+    // REARM at the edge of a first report
+    reported = model.planes[1].reports;
+    packet_write(2, 8'h0A, 1);
+    event_against_write(1, ack_word(210, 50, 30), 7);
+    expect_reports(1, reported + 1, "REARM at the edge of a loss report");
+    monitor_acks(1, 210, 50, 30);
+    expect_reports(1, reported + 2, "crossing after a REARM at the edge of the report");
+
+    // REARM at the edge of a crossing whose latch is set
+    monitor_acks(1, 211, 50, 30);
+    reported = model.planes[1].reports;
+    packet_write(2, 8'h0A, 1);
+    event_against_write(1, ack_word(211, 50, 30), 7);
+    expect_reports(1, reported, "REARM at the edge of a crossing with its latch set");
+    monitor_acks(1, 211, 50, 30);
+    expect_reports(1, reported + 1, "crossing after a REARM at the edge of a latched crossing");
+
+    // ACTIVE cleared at e+2, e+3 and e+7 of a crossing acknowledgment
+    foreach (offsets[i]) begin
+      path = 220 + i;
+      reported = model.planes[2].reports;
+      bits = model.planes[2].read_active(path / 32);
+      bits[path % 32] = 1'b0;
+      packet_write(3, path / 32, bits);
+      event_against_write(2, ack_word(path, 100, 60), offsets[i]);
+      expect_reports(2, reported + (offsets[i] >= 3 ? 1 : 0),
+                     $sformatf("ACTIVE cleared at e+%0d, read between e+2 and e+3", offsets[i]));
+    end
+    section_end();
+  endtask
+
+  // REARM at the edge at which the scanner reports a silent path, whose
+  // latch the first REARM has cleared. The path is reported again one lap
+  // later, and the report of that lap sets the latch for good.
+  task automatic heartbeat_rearm_edge();
+    int path = 77;
+    int first;
+    int start;
+    section("monitor REARM at a heartbeat report", 1'b0);
+    packet_write(0, 8'h02, 0);
+    packet_write(0, 8'h03, 64);
+    packet_write(0, 8'h05, 0);
+    packet_send();
+    packet_write(4, 8'h09, 1);
+    packet_send();
+    config_wait();
+    activate(3, path, path);
+    start = cycle;
+    while (!model.planes[3].heartbeat_latch[path] && cycle < start + 1000)
+      @(posedge clk);
+    if (!model.planes[3].heartbeat_latch[path])
+      fail($sformatf("path %0d never reported by the scanner", path));
+    first = cycle - 1;
+    config_write(4, 8'h0A, 1);
+    packet_write(4, 8'h0A, 1);
+    write_at(first + 256);
+    wait_cycle(first + 512 + 40);
+    expect_reports(3, 3, "REARM at the edge of a heartbeat report");
+    wait_cycle(first + 768 + 40);
+    expect_reports(3, 3, "a lap after the report that follows a REARM at a report edge");
+    section_end();
   endtask
 
   // Every path of every plane, with an epoch every 50 cycles. A lossy
@@ -2361,10 +2487,6 @@ module frr_tb;
     packet_send();
     config_wait();
 
-    // The edge at which REARM reaches a monitor is not specified, so the
-    // scanner's first report after it is free, and reports are matched by path.
-    model.loose_reports = 1'b1;
-    model.report_items.delete();
     for (int plane = 0; plane < 4; plane++)
       packet_write(plane + 1, 8'h0A, 1);
     packet_send();
