@@ -154,7 +154,8 @@ Heartbeats
 ~~~~~~~~~~
 
 ``heartbeat_tick`` adds one to the heartbeat age of every active path
-(saturating at 15); a heartbeat at the same edge wins and leaves 0. A
+(saturating at 15); a heartbeat or an activation of the path at the same
+edge wins and leaves 0. A
 scanner visits one path a cycle, 0 to 255 in turn. When the visited path is
 active, its heartbeat latch is clear and its heartbeat age is at least
 HB_LIMIT, it sends a report (cause 1) and sets the latch. A loss report at
@@ -394,8 +395,9 @@ plane is applied at the edge after another plane is cleared. The mask is
 registered at *e+10* and drives ``failed_mask`` of the remap engine, which
 registers it at *e+11* and loads the L3 mask copies at *e+12*.
 
-A write of 1 to MASK bit q clears plane q's policy bit and its list, and
-re-arms monitor q as a REARM write does. A write of 1 to MASK bit 8+q sets
+A write of 1 to MASK bit q clears plane q's policy bit and its list at the
+edge at which policy bits change, and re-arms monitor q at the edge at which
+a REARM write in its place would. A write of 1 to MASK bit 8+q sets
 plane q's policy bit.
 
 Detection latency
