@@ -26,11 +26,13 @@ module monitor_config (
   localparam logic [7:0] AddressReports = 8'h0B;
 
   // INPUT REGISTERS
+  // The address and data registers take the free clock. A gate on them took
+  // its enable straight from the bus pins, whose budget leaves no room for a
+  // clock gate's early clock (-53.1 ps on monitor-15).
   logic        write_q;
   logic        read_q;
   logic [7:0]  address_q;
   logic [31:0] wdata_q;
-  logic        request_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -42,14 +44,7 @@ module monitor_config (
     end
   end
 
-  clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (config_write | config_read),
-    .scan_en   (scan_en),
-    .gated_clk (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
+  always_ff @(posedge clk) begin
     address_q <= config_address;
     wdata_q <= config_wdata;
   end

@@ -25,7 +25,9 @@ module monitor_heartbeat (
   logic [7:0]        held_path;
 
   assign scan_request = active[scan_path] & ~latches[scan_path] & (ages[scan_path] >= heartbeat_limit);
-  assign scan_cleared = rearm | activate[scan_path] | (heartbeat_valid & (heartbeat_path == scan_path));
+  // An activation needs an inactive path, which never requests, so only
+  // REARM and a heartbeat can cancel a request's latch.
+  assign scan_cleared = rearm | (heartbeat_valid & (heartbeat_path == scan_path));
 
   // The latch of a reported path is set one edge after its report, which is
   // safe because the scanner only comes back to that path 256 cycles later.

@@ -8,6 +8,7 @@ module monitor_ratio (
   input  logic [55:0] window_word,
   input  logic [6:0]  threshold,
   input  logic [9:0]  minimum_sends,
+  output logic [7:0]  total_path,
   output logic        sum_valid,
   output logic [7:0]  sum_path,
   output logic        crossing
@@ -31,7 +32,6 @@ module monitor_ratio (
   // 107 ps after the report and scanner registers on monitor-14, and the path
   // from the E6 register through the latch array to those missed by 47 ps.
   logic        total_valid;
-  logic [7:0]  total_path;
   logic [10:0] send_sum;
   logic [9:0]  loss_sum;
 

@@ -3,6 +3,7 @@ module monitor_report (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic [7:0]   next_path,     // path of the next compare
   input  logic         sum_valid,
   input  logic [7:0]   sum_path,
   input  logic         crossing,
@@ -18,17 +19,37 @@ module monitor_report (
 
   // LOSS LATCHES
   // The latch array is written one edge after the compare, to keep the
-  // compare off the array's fanout. The event behind reads the result of the
-  // event ahead from the held register instead, and a clear at the compare
-  // edge cancels the held result.
+  // compare off the array's fanout. A clear at the compare edge cancels the
+  // held result.
   logic [255:0] latches;
   logic         held_valid;
   logic [7:0]   held_path;
   logic         held_crossing;
-  logic         latch_ahead;
 
-  assign latch_ahead = (held_valid & (held_path == sum_path)) ? held_crossing : latches[sum_path];
-  assign loss_report = sum_valid & crossing & ~latch_ahead;
+  // LATCH OF THE NEXT COMPARE
+  // The latch that a compare reads is selected a cycle ahead from the E6
+  // path, with the coming edge's clears and writes applied, so the 256-way
+  // select stays off the path from the compare to the report register.
+  logic next_latch;
+  logic compare_latch;
+
+  always_comb begin
+    if (reset | rearm | activate[next_path]) begin
+      next_latch = 1'b0;
+    end else if (sum_valid & (sum_path == next_path)) begin
+      next_latch = crossing;
+    end else if (held_valid & (held_path == next_path)) begin
+      next_latch = held_crossing;
+    end else begin
+      next_latch = latches[next_path];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_latch <= next_latch;
+  end
+
+  assign loss_report = sum_valid & crossing & ~compare_latch;
 
   always_ff @(posedge clk) begin
     if (reset) begin

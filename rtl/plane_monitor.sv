@@ -312,6 +312,7 @@ module plane_monitor (
   end
 
   // E5 SUMS, E6 PRODUCT AND E7 COMPARE
+  logic [7:0] total_path;
   logic       sum_valid;
   logic [7:0] sum_path;
   logic       crossing;
@@ -325,6 +326,7 @@ module plane_monitor (
     .window_word   (e4_window),
     .threshold     (threshold),
     .minimum_sends (minimum_sends),
+    .total_path    (total_path),
     .sum_valid     (sum_valid),
     .sum_path      (sum_path),
     .crossing      (crossing)
@@ -360,6 +362,7 @@ module plane_monitor (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
+    .next_path    (total_path),
     .sum_valid    (sum_valid),
     .sum_path     (sum_path),
     .crossing     (crossing),
