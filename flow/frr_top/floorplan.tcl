@@ -22,14 +22,18 @@ set skid_strip $::env(FRR_SKID_STRIP)
 set spine_strip $::env(FRR_SPINE_STRIP)
 set monitor_row [expr {4 * $monitor_width + 3 * $channel}]
 set north_row [expr {$remap_width + $::env(FRR_WEST_REGION)}]
-set core_width [expr {max($monitor_row, $north_row)}]
+# Each partition's origin is rounded up onto an M5 track below, and the rows
+# end on a whole site, which together took the east monitor 0.012 um past the
+# core with the views of monitor-13. The row gets a pitch and a site more.
+set site_width 0.054
+set row_slack [expr {[[$tech findLayer M5] getPitch] / double($::dbu) + $site_width}]
+set core_width [expr {max($monitor_row, $north_row) + $row_slack}]
 set core_height [expr {$skid_strip + $monitor_height + $spine_strip + $remap_height + $::env(FRR_NORTH_STRIP)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 # When the north row sets the width, the monitors spread over it, with
 # channels widened on the site grid up to the specification's 12 um.
-set site_width 0.054
 set spread [expr {floor(($core_width - 4 * $monitor_width) / 3.0 / $site_width) * $site_width}]
 set channel [expr {min(max($channel, $spread), $::env(FRR_MAX_CHANNEL))}]
 
