@@ -43,9 +43,10 @@ database, so a stage runs again only when the content of an input changes.
      - Design repair, legalization, setup repair, reports and picture
    * - cts
      - ``cts.tcl``
-     - Buffers at the scan input and output pins, clock tree from the ``clk``
-       pin with SRAM clock pins on ungated register leaves, SDC read again on
-       the propagated tree, design, setup and hold repair
+     - Buffers at the scan input and output pins and at every SRAM input
+       whose net also feeds logic, clock tree from the ``clk`` pin, a tree
+       buffer for each SRAM beside an ungated register leaf, SDC read again
+       on the propagated tree, design, setup and hold repair
    * - global_route
      - ``global_route.tcl``
      - Global route (clock nets on M4 and M5), repair on routed wires, then
@@ -53,12 +54,13 @@ database, so a stage runs again only when the content of an input changes.
        (monitor and top), antenna check
    * - detail_route
      - ``detail_route.tcl``
-     - Detailed route at a fixed seed (64 rounds in a partition, one in the
-       top's first pass), antenna check
+     - Detailed route at a fixed seed (64 rounds in the remap engine, 32 in
+       the monitor, two in the top's first pass), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, legalization of new and resized cells only,
-       re-route of the changed nets; not yet taken by the final stage
+       every signal net routed again from its guide; not yet run in this
+       form, and not taken by the final stage
    * - final
      - ``final.tcl``
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the

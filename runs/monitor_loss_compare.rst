@@ -85,3 +85,127 @@ runs call for next:
 * a buffer that gives each register file input a net of its own ahead of hold
   repair, so that the hold delay goes on the macro's branch only,
 * a clock tree whose leaves keep their slew once routed.
+
+Clock stage and register file inputs
+------------------------------------
+
+On ``monitor-13`` the forwarding registers (``u_forward.earlier_hit`` and
+others) shared their leaf net with the register files' ``rclk`` and ``wclk``
+pins, read from the global route database::
+
+  u_forward.earlier_hit$_SDFF_PN0_ leaf clknet_4_4__leaf_clk_regs loads 8
+    g_pair\[1\].u_counter.u_regfile fakeregfile_128x64 rclk
+    g_pair\[1\].u_counter.u_regfile fakeregfile_128x64 wclk
+
+The clock tree stage now gives each SRAM a tree buffer of its own, fed from
+the net that feeds the chosen leaf's buffer, so the SRAM is clocked at the
+leaf's level and the leaf keeps its load. It also puts a buffer between every
+SRAM input and the rest of its net where that net feeds other logic, so that
+hold repair delays the SRAM's branch alone. The scan input and output
+buffers now share one procedure with it.
+
+The stage was tried on the placed database of ``monitor-13`` (a scratch run,
+not kept):
+
+=================== ============ ============ ============
+Clock tree stage    Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-13          -114.1       -8,140.8     +8.6 fast
+with the changes    -114.2       -4,808.1     +8.8 fast
+=================== ============ ============ ============
+
+The forwarding paths went from -92.2 ps to -59.8 ps. The worst path, the
+E4 to E5 sums and multiply, did not move, so the extra register stage
+followed.
+
+Three compare stages (``monitor-14``)
+-------------------------------------
+
+E5 now registers the two window sums, E6 the threshold product and the
+minimum-sends test, and E7 compares and takes the report register. A report
+reaches the L3 mask copies at e+12 against the limit of 13. The model and the
+bench follow the specification, and every bench run passes at the unit and at
+the monitor with a detect latency of 12. The monitor's mutants read 96.7% of
+all and 90% of control mutants.
+
+=================== ============ ============ ============
+Stage               Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-14 place    +2.5                      -10.7 (ideal)
+monitor-14 cts      +1.5         0.0          +0.5 fast
+monitor-14 grt      -46.9        -991.0       -7.7 fast
+=================== ============ ============ ============
+
+The global route had no overflow. Of the 20 worst paths, 17 start at the E6
+path register ``u_ratio.sum_path`` and run through the loss latch array into
+the scanner and the report register. The launch clock is the compare stage's
+gated clock and arrives 107 ps after the capture::
+
+  clock network delay (propagated)                    355.1 launch
+  u_ratio.sum_path[0]$_DFF_P_/QN                      410.4
+  place3066/Y (BUFx12f_ASAP7_75t_SL)   26.0 fF        459.2
+  ... 256-way latch select and the loss report
+  u_heartbeat.scan_path[4]$_SDFFE_PN0N_/D            1089.2 arrival
+  clock network delay (propagated)                    247.9 capture
+  slack (VIOLATED)                                    -46.9
+
+The tree builder puts the clock gates on a tree of their own (``Clock net
+"clk" for macros has 49 sinks``), and the gated leaves come out later than
+the free ones. The option ``-balance_levels`` is obsolete in this OpenROAD
+(CTS-0132) and left the tree as it was. The other two paths start at
+registers with weak drivers on long nets (an ``INVx1`` at 16 fF with 176 ps
+of slew), -36.0 ps from ``out_of_reset`` to a clock gate's enable and
+-31.9 ps from the configuration address into the scanner's ``held_set``.
+
+The detailed route of ``monitor-14`` was stopped in its first round.
+
+Compare stages on the free clock (``monitor-15``)
+-------------------------------------------------
+
+The E5 and E6 registers lost their clock gates, so they are clocked with the
+report and scanner registers. The bench passes at the monitor.
+
+=================== ============ ============ ============
+Stage               Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-15 place    +2.0                      -11.0 (ideal)
+monitor-15 cts      +5.2         0.0          +8.5 fast
+monitor-15 grt      -66.0        -1,488.1     -27.9 fast
+=================== ============ ============ ============
+
+The path from ``u_ratio.sum_path`` into the scanner came back to -40.5 ps.
+The worst paths now start at the ACTIVE row registers, whose outputs run
+through the 256-way selects of the scanner and of the held loss result::
+
+  clock network delay (propagated)                    326.1 launch
+  u_config.g_active[5].row_bits[28]$_DFF_P_/QN  26.0 fF, 343.9 ps slew  494.7
+  _33650_/Y (INVx1_ASAP7_75t_R)                       650.1
+  ... ACTIVE select, scanner request
+  u_report.report_word[7]$_SDFF_PN0_/D               1110.5 arrival
+  clock network delay (propagated)                    250.3 capture
+  slack (VIOLATED)                                    -64.8
+
+Two causes are read from this. The flop drives 26 fF with 344 ps of slew,
+which repair on the first route's wires did not see, because the second
+route took other detours; nothing repairs after the second route. And the
+gated ACTIVE rows are clocked 76 ps after the report register again. The
+other paths: the configuration write pin into the input registers' clock
+gate (-53.1 ps, a pin budget of 70% against a clock gate's early clock) and
+the event path into the heartbeat ages (-34.0 ps).
+
+The detailed route of ``monitor-15`` ran on to its final.
+
+Selects a cycle ahead (``monitor-16``)
+--------------------------------------
+
+Three RTL changes follow from those paths, with no change at any port:
+
+* The loss latch that a compare reads is selected a cycle ahead from the E6
+  path, with the coming edge's clears and writes applied, so the 256-way
+  select no longer lies between the compare and the report register.
+* The configuration input registers take the free clock.
+* The scanner's cancel of its latch set loses the activation term: an
+  activation needs an inactive path, which never requests.
+
+Every bench run passes at the unit, the design check passes and the
+monitor's mutants pass.
