@@ -135,11 +135,16 @@ dict for {name instances} $spef_instances {
 
 # ANNOTATION CHECK
 # A driver whose net has no load, such as an SRAM output bit that the logic
-# leaves unused, is left out of the check, because it times nothing and the
+# leaves unused or a clock tree's dummy load with no net on its output, is
+# left out of the check, because it times nothing and the
 # extractor may write no net for it. Such drivers are counted and listed.
 proc has_load {pin} {
   set found 0
-  set pins [[$pin net] connected_pin_iterator]
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
   while {[$pins has_next]} {
     if {[[$pins next] is_load]} {
       set found 1
