@@ -87,41 +87,42 @@ reason = "scan flops are swapped in and stitched by placement during layout, so 
 
 # The partition is fed only where the top's M8 straps drop their via stacks
 # onto its M5 straps. flow/scripts/power_sources.py writes this table from
-# the top's grid (3_pdn_stacks.txt of run top-18, instance u_remap).
+# the top's grid (3_pdn_stacks.txt of run top-25, instance u_remap).
 [power]
 sources.VDD = [
-  ["M5", 2.5, 13], ["M5", 12.5, 13], ["M5", 22.5, 13], ["M5", 32.5, 13], ["M5", 42.5, 13], ["M5", 52.5, 13],
-  ["M5", 62.5, 13], ["M5", 72.5, 13], ["M5", 82.5, 13], ["M5", 92.5, 13], ["M5", 102.5, 13], ["M5", 112.5, 13],
-  ["M5", 122.5, 13], ["M5", 132.5, 13], ["M5", 142.5, 13], ["M5", 152.5, 13], ["M5", 162.5, 13], ["M5", 172.5, 13],
-  ["M5", 182.5, 13], ["M5", 192.5, 13], ["M5", 202.5, 13], ["M5", 212.5, 13], ["M5", 222.5, 13], ["M5", 232.5, 13],
-  ["M5", 242.5, 13], ["M5", 252.5, 13], ["M5", 262.5, 13], ["M5", 272.5, 13], ["M5", 282.5, 13], ["M5", 292.5, 13],
-  ["M5", 302.5, 13], ["M5", 2.5, 32.64], ["M5", 12.5, 32.64], ["M5", 22.5, 32.64], ["M5", 32.5, 32.64], ["M5", 42.5, 32.64],
-  ["M5", 52.5, 32.64], ["M5", 62.5, 32.64], ["M5", 72.5, 32.64], ["M5", 82.5, 32.64], ["M5", 92.5, 32.64], ["M5", 102.5, 32.64],
-  ["M5", 112.5, 32.64], ["M5", 122.5, 32.64], ["M5", 132.5, 32.64], ["M5", 142.5, 32.64], ["M5", 152.5, 32.64], ["M5", 162.5, 32.64],
-  ["M5", 172.5, 32.64], ["M5", 182.5, 32.64], ["M5", 192.5, 32.64], ["M5", 202.5, 32.64], ["M5", 212.5, 32.64], ["M5", 222.5, 32.64],
-  ["M5", 232.5, 32.64], ["M5", 242.5, 32.64], ["M5", 252.5, 32.64], ["M5", 262.5, 32.64], ["M5", 272.5, 32.64], ["M5", 282.5, 32.64],
-  ["M5", 292.5, 32.64], ["M5", 302.5, 32.64], ["M5", 2.5, 52.28], ["M5", 12.5, 52.28], ["M5", 22.5, 52.28], ["M5", 32.5, 52.28],
-  ["M5", 42.5, 52.28], ["M5", 52.5, 52.28], ["M5", 62.5, 52.28], ["M5", 72.5, 52.28], ["M5", 82.5, 52.28], ["M5", 92.5, 52.28],
-  ["M5", 102.5, 52.28], ["M5", 112.5, 52.28], ["M5", 122.5, 52.28], ["M5", 132.5, 52.28], ["M5", 142.5, 52.28], ["M5", 152.5, 52.28],
-  ["M5", 162.5, 52.28], ["M5", 172.5, 52.28], ["M5", 182.5, 52.28], ["M5", 192.5, 52.28], ["M5", 202.5, 52.28], ["M5", 212.5, 52.28],
-  ["M5", 222.5, 52.28], ["M5", 232.5, 52.28], ["M5", 242.5, 52.28], ["M5", 252.5, 52.28], ["M5", 262.5, 52.28], ["M5", 272.5, 52.28],
-  ["M5", 282.5, 52.28], ["M5", 292.5, 52.28], ["M5", 302.5, 52.28],
+  ["M5", 0.148, 12.986], ["M5", 2.5, 12.986], ["M5", 12.5, 12.986], ["M5", 22.5, 12.986], ["M5", 32.5, 12.986], ["M5", 42.5, 12.986],
+  ["M5", 52.5, 12.986], ["M5", 62.5, 12.986], ["M5", 72.5, 12.986], ["M5", 82.5, 12.986], ["M5", 92.5, 12.986], ["M5", 102.5, 12.986],
+  ["M5", 112.5, 12.986], ["M5", 122.5, 12.986], ["M5", 132.5, 12.986], ["M5", 142.5, 12.986], ["M5", 152.5, 12.986], ["M5", 162.5, 12.986],
+  ["M5", 172.5, 12.986], ["M5", 182.5, 12.986], ["M5", 192.5, 12.986], ["M5", 202.5, 12.986], ["M5", 212.5, 12.986], ["M5", 222.5, 12.986],
+  ["M5", 232.5, 12.986], ["M5", 242.5, 12.986], ["M5", 252.5, 12.986], ["M5", 262.5, 12.986], ["M5", 272.5, 12.986], ["M5", 282.5, 12.986],
+  ["M5", 292.5, 12.986], ["M5", 302.5, 12.986], ["M5", 312.5, 12.986], ["M5", 0.148, 32.634], ["M5", 2.5, 32.634], ["M5", 12.5, 32.634],
+  ["M5", 22.5, 32.634], ["M5", 32.5, 32.634], ["M5", 42.5, 32.634], ["M5", 52.5, 32.634], ["M5", 62.5, 32.634], ["M5", 72.5, 32.634],
+  ["M5", 82.5, 32.634], ["M5", 92.5, 32.634], ["M5", 102.5, 32.634], ["M5", 112.5, 32.634], ["M5", 122.5, 32.634], ["M5", 132.5, 32.634],
+  ["M5", 142.5, 32.634], ["M5", 152.5, 32.634], ["M5", 162.5, 32.634], ["M5", 172.5, 32.634], ["M5", 182.5, 32.634], ["M5", 192.5, 32.634],
+  ["M5", 202.5, 32.634], ["M5", 212.5, 32.634], ["M5", 222.5, 32.634], ["M5", 232.5, 32.634], ["M5", 242.5, 32.634], ["M5", 252.5, 32.634],
+  ["M5", 262.5, 32.634], ["M5", 272.5, 32.634], ["M5", 282.5, 32.634], ["M5", 292.5, 32.634], ["M5", 302.5, 32.634], ["M5", 312.5, 32.634],
+  ["M5", 0.148, 52.282], ["M5", 2.5, 52.282], ["M5", 12.5, 52.282], ["M5", 22.5, 52.282], ["M5", 32.5, 52.282], ["M5", 42.5, 52.282],
+  ["M5", 52.5, 52.282], ["M5", 62.5, 52.282], ["M5", 72.5, 52.282], ["M5", 82.5, 52.282], ["M5", 92.5, 52.282], ["M5", 102.5, 52.282],
+  ["M5", 112.5, 52.282], ["M5", 122.5, 52.282], ["M5", 132.5, 52.282], ["M5", 142.5, 52.282], ["M5", 152.5, 52.282], ["M5", 162.5, 52.282],
+  ["M5", 172.5, 52.282], ["M5", 182.5, 52.282], ["M5", 192.5, 52.282], ["M5", 202.5, 52.282], ["M5", 212.5, 52.282], ["M5", 222.5, 52.282],
+  ["M5", 232.5, 52.282], ["M5", 242.5, 52.282], ["M5", 252.5, 52.282], ["M5", 262.5, 52.282], ["M5", 272.5, 52.282], ["M5", 282.5, 52.282],
+  ["M5", 292.5, 52.282], ["M5", 302.5, 52.282], ["M5", 312.5, 52.282],
 ]
 sources.VSS = [
-  ["M5", 7.5, 16], ["M5", 17.5, 16], ["M5", 27.5, 16], ["M5", 37.5, 16], ["M5", 47.5, 16], ["M5", 57.5, 16],
-  ["M5", 67.5, 16], ["M5", 77.5, 16], ["M5", 87.5, 16], ["M5", 97.5, 16], ["M5", 107.5, 16], ["M5", 117.5, 16],
-  ["M5", 127.5, 16], ["M5", 137.5, 16], ["M5", 147.5, 16], ["M5", 157.5, 16], ["M5", 167.5, 16], ["M5", 177.5, 16],
-  ["M5", 187.5, 16], ["M5", 197.5, 16], ["M5", 207.5, 16], ["M5", 217.5, 16], ["M5", 227.5, 16], ["M5", 237.5, 16],
-  ["M5", 247.5, 16], ["M5", 257.5, 16], ["M5", 267.5, 16], ["M5", 277.5, 16], ["M5", 287.5, 16], ["M5", 297.5, 16],
-  ["M5", 307.5, 16], ["M5", 7.5, 35.64], ["M5", 17.5, 35.64], ["M5", 27.5, 35.64], ["M5", 37.5, 35.64], ["M5", 47.5, 35.64],
-  ["M5", 57.5, 35.64], ["M5", 67.5, 35.64], ["M5", 77.5, 35.64], ["M5", 87.5, 35.64], ["M5", 97.5, 35.64], ["M5", 107.5, 35.64],
-  ["M5", 117.5, 35.64], ["M5", 127.5, 35.64], ["M5", 137.5, 35.64], ["M5", 147.5, 35.64], ["M5", 157.5, 35.64], ["M5", 167.5, 35.64],
-  ["M5", 177.5, 35.64], ["M5", 187.5, 35.64], ["M5", 197.5, 35.64], ["M5", 207.5, 35.64], ["M5", 217.5, 35.64], ["M5", 227.5, 35.64],
-  ["M5", 237.5, 35.64], ["M5", 247.5, 35.64], ["M5", 257.5, 35.64], ["M5", 267.5, 35.64], ["M5", 277.5, 35.64], ["M5", 287.5, 35.64],
-  ["M5", 297.5, 35.64], ["M5", 307.5, 35.64], ["M5", 7.5, 55.28], ["M5", 17.5, 55.28], ["M5", 27.5, 55.28], ["M5", 37.5, 55.28],
-  ["M5", 47.5, 55.28], ["M5", 57.5, 55.28], ["M5", 67.5, 55.28], ["M5", 77.5, 55.28], ["M5", 87.5, 55.28], ["M5", 97.5, 55.28],
-  ["M5", 107.5, 55.28], ["M5", 117.5, 55.28], ["M5", 127.5, 55.28], ["M5", 137.5, 55.28], ["M5", 147.5, 55.28], ["M5", 157.5, 55.28],
-  ["M5", 167.5, 55.28], ["M5", 177.5, 55.28], ["M5", 187.5, 55.28], ["M5", 197.5, 55.28], ["M5", 207.5, 55.28], ["M5", 217.5, 55.28],
-  ["M5", 227.5, 55.28], ["M5", 237.5, 55.28], ["M5", 247.5, 55.28], ["M5", 257.5, 55.28], ["M5", 267.5, 55.28], ["M5", 277.5, 55.28],
-  ["M5", 287.5, 55.28], ["M5", 297.5, 55.28], ["M5", 307.5, 55.28],
+  ["M5", 7.5, 15.986], ["M5", 17.5, 15.986], ["M5", 27.5, 15.986], ["M5", 37.5, 15.986], ["M5", 47.5, 15.986], ["M5", 57.5, 15.986],
+  ["M5", 67.5, 15.986], ["M5", 77.5, 15.986], ["M5", 87.5, 15.986], ["M5", 97.5, 15.986], ["M5", 107.5, 15.986], ["M5", 117.5, 15.986],
+  ["M5", 127.5, 15.986], ["M5", 137.5, 15.986], ["M5", 147.5, 15.986], ["M5", 157.5, 15.986], ["M5", 167.5, 15.986], ["M5", 177.5, 15.986],
+  ["M5", 187.5, 15.986], ["M5", 197.5, 15.986], ["M5", 207.5, 15.986], ["M5", 217.5, 15.986], ["M5", 227.5, 15.986], ["M5", 237.5, 15.986],
+  ["M5", 247.5, 15.986], ["M5", 257.5, 15.986], ["M5", 267.5, 15.986], ["M5", 277.5, 15.986], ["M5", 287.5, 15.986], ["M5", 297.5, 15.986],
+  ["M5", 307.5, 15.986], ["M5", 7.5, 35.634], ["M5", 17.5, 35.634], ["M5", 27.5, 35.634], ["M5", 37.5, 35.634], ["M5", 47.5, 35.634],
+  ["M5", 57.5, 35.634], ["M5", 67.5, 35.634], ["M5", 77.5, 35.634], ["M5", 87.5, 35.634], ["M5", 97.5, 35.634], ["M5", 107.5, 35.634],
+  ["M5", 117.5, 35.634], ["M5", 127.5, 35.634], ["M5", 137.5, 35.634], ["M5", 147.5, 35.634], ["M5", 157.5, 35.634], ["M5", 167.5, 35.634],
+  ["M5", 177.5, 35.634], ["M5", 187.5, 35.634], ["M5", 197.5, 35.634], ["M5", 207.5, 35.634], ["M5", 217.5, 35.634], ["M5", 227.5, 35.634],
+  ["M5", 237.5, 35.634], ["M5", 247.5, 35.634], ["M5", 257.5, 35.634], ["M5", 267.5, 35.634], ["M5", 277.5, 35.634], ["M5", 287.5, 35.634],
+  ["M5", 297.5, 35.634], ["M5", 307.5, 35.634], ["M5", 7.5, 55.282], ["M5", 17.5, 55.282], ["M5", 27.5, 55.282], ["M5", 37.5, 55.282],
+  ["M5", 47.5, 55.282], ["M5", 57.5, 55.282], ["M5", 67.5, 55.282], ["M5", 77.5, 55.282], ["M5", 87.5, 55.282], ["M5", 97.5, 55.282],
+  ["M5", 107.5, 55.282], ["M5", 117.5, 55.282], ["M5", 127.5, 55.282], ["M5", 137.5, 55.282], ["M5", 147.5, 55.282], ["M5", 157.5, 55.282],
+  ["M5", 167.5, 55.282], ["M5", 177.5, 55.282], ["M5", 187.5, 55.282], ["M5", 197.5, 55.282], ["M5", 207.5, 55.282], ["M5", 217.5, 55.282],
+  ["M5", 227.5, 55.282], ["M5", 237.5, 55.282], ["M5", 247.5, 55.282], ["M5", 257.5, 55.282], ["M5", 267.5, 55.282], ["M5", 277.5, 55.282],
+  ["M5", 287.5, 55.282], ["M5", 297.5, 55.282], ["M5", 307.5, 55.282],
 ]
