@@ -34,8 +34,12 @@ for {set bit 44} {$bit <= 63} {incr bit} {
 for {set bit 9} {$bit <= 15} {incr bit} {
   lappend tied "u_remap/status_data\[$bit\]"
 }
-# The engine ties the reserved response bits and the status bits above its
-# 9-bit cycle count low, and its timing view has no arc to a tied pin.
+for {set bit 25} {$bit <= 31} {incr bit} {
+  lappend tied "u_remap/config_rdata\[$bit\]"
+}
+# The engine ties the reserved response bits, the status bits above its
+# 9-bit cycle count and the read data above its widest register low, and its
+# timing view has no arc to a tied pin.
 # Without this the top's ports and registers behind them are unconstrained.
 set_case_analysis 0 [get_pins $tied]
 

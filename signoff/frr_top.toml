@@ -55,6 +55,17 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the tester keeps reset released while the chains shift, and the shift constraints hold it high"
 
+# TIED OUTPUTS
+[[allow]]
+what = "constant_output"
+names = [
+  "notify_data[44]", "notify_data[45]", "notify_data[46]", "notify_data[47]", "notify_data[48]",
+  "notify_data[49]", "notify_data[50]", "notify_data[51]", "notify_data[52]", "notify_data[53]",
+  "notify_data[54]", "notify_data[55]", "notify_data[56]", "notify_data[57]", "notify_data[58]",
+  "notify_data[59]", "notify_data[63]",
+]
+reason = "every notification type uses bits 43:0 for its fields and 62:60 for its type (1 to 7), so bits 59:44 and 63 are zero"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -68,7 +79,8 @@ reason = "scan flops are swapped in and the partitions' chains joined during lay
 # ways. Column c is centred at x = 10.5 + 25c (VDD for even c) and the rows at
 # y = 12, 62 and 112 um. One M9 strap of the column's net runs under each
 # column, and a bump feeds it at three points across its 16 um pad (y - 6,
-# y and y + 6).
+# y and y + 6). The columns are those whose strap lies on the die of run
+# top-25 (526.494 um wide): c = 0 to 20.
 [power]
 sources.VDD = [
   ["M9", 10.5, 6], ["M9", 10.5, 12], ["M9", 10.5, 18], ["M9", 10.5, 56], ["M9", 10.5, 62], ["M9", 10.5, 68],
@@ -88,10 +100,6 @@ sources.VDD = [
   ["M9", 460.5, 56], ["M9", 460.5, 62], ["M9", 460.5, 68], ["M9", 460.5, 106], ["M9", 460.5, 112], ["M9", 460.5, 118],
   ["M9", 510.5, 6], ["M9", 510.5, 12], ["M9", 510.5, 18], ["M9", 510.5, 56], ["M9", 510.5, 62], ["M9", 510.5, 68],
   ["M9", 510.5, 106], ["M9", 510.5, 112], ["M9", 510.5, 118],
-  ["M9", 560.5, 6], ["M9", 560.5, 12], ["M9", 560.5, 18], ["M9", 560.5, 56], ["M9", 560.5, 62], ["M9", 560.5, 68],
-  ["M9", 560.5, 106], ["M9", 560.5, 112], ["M9", 560.5, 118],
-  ["M9", 610.5, 6], ["M9", 610.5, 12], ["M9", 610.5, 18], ["M9", 610.5, 56], ["M9", 610.5, 62], ["M9", 610.5, 68],
-  ["M9", 610.5, 106], ["M9", 610.5, 112], ["M9", 610.5, 118],
 ]
 sources.VSS = [
   ["M9", 35.5, 6], ["M9", 35.5, 12], ["M9", 35.5, 18], ["M9", 35.5, 56], ["M9", 35.5, 62], ["M9", 35.5, 68],
@@ -109,10 +117,4 @@ sources.VSS = [
   ["M9", 435.5, 6], ["M9", 435.5, 12], ["M9", 435.5, 18], ["M9", 435.5, 56], ["M9", 435.5, 62], ["M9", 435.5, 68],
   ["M9", 435.5, 106], ["M9", 435.5, 112], ["M9", 435.5, 118], ["M9", 485.5, 6], ["M9", 485.5, 12], ["M9", 485.5, 18],
   ["M9", 485.5, 56], ["M9", 485.5, 62], ["M9", 485.5, 68], ["M9", 485.5, 106], ["M9", 485.5, 112], ["M9", 485.5, 118],
-  ["M9", 535.5, 6], ["M9", 535.5, 12], ["M9", 535.5, 18], ["M9", 535.5, 56], ["M9", 535.5, 62], ["M9", 535.5, 68],
-  ["M9", 535.5, 106], ["M9", 535.5, 112], ["M9", 535.5, 118],
-  ["M9", 585.5, 6], ["M9", 585.5, 12], ["M9", 585.5, 18], ["M9", 585.5, 56], ["M9", 585.5, 62], ["M9", 585.5, 68],
-  ["M9", 585.5, 106], ["M9", 585.5, 112], ["M9", 585.5, 118],
-  ["M9", 635.5, 6], ["M9", 635.5, 12], ["M9", 635.5, 18], ["M9", 635.5, 56], ["M9", 635.5, 62], ["M9", 635.5, 68],
-  ["M9", 635.5, 106], ["M9", 635.5, 112], ["M9", 635.5, 118],
 ]
