@@ -350,8 +350,8 @@ partition run table has every run.
   ``remap-6``) ended SIGNOFF PARTIAL with lock, placement (taps),
   exceptions, constrained and sdc passed.
 
-Routed partitions (runs ``monitor-11`` and ``remap-10``, extracted
-parasitics from the final stage, slow corner for setup and fast for hold):
+Routed partitions (runs ``monitor-13`` and ``remap-10``, whole sign-off
+runs on extracted parasitics, worst corner for each):
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +363,20 @@ parasitics from the final stage, slow corner for setup and fast for hold):
      - Router violations
      - Repair after global route
    * - plane_monitor
-     - -389.1
-     - -153.3
-     - 0
-     - none, 27 overflowed edges
+     - -124.1
+     - -42.3
+     - 6
+     - design, setup and hold on the first route, then a second whole route
    * - remap_engine
      - -37.8
-     - -24.8
+     - -19.8
      - 0
      - design, setup and hold, incremental re-route
 
-The monitor's rebuild with the threshold product at E5 (``monitor-13``)
-stood at -139.2 ps of setup and -66.2 ps of hold after global route, now
-with design, setup and hold repair on the first route and a second whole
-route, and its detailed route had not ended when these notes were written.
-Neither partition closes yet, and the post-route ECO stage is not yet part of
-the flow (run record: post-route ECO trial). The SRAM views
+``monitor-13`` is the monitor inside the top's run ``top-25``. The monitor's
+RTL has changed since: the compare is split over E5 to E7 and the latch
+select moved a cycle ahead. On that RTL (``monitor-16``) the global route
+reads -54.7 ps of setup and -13.0 ps of hold, and no detailed route of it has
+ended. Neither partition closes yet, and the post-route ECO stage is not yet
+part of the flow (run record: post-route ECO trial). The SRAM views
 are typical only, so slack on paths through the macros is an estimate.

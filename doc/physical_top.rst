@@ -388,14 +388,24 @@ tall. On the 70.2 um partitions the top has not met the placement target
 yet: runs ``top-18`` to ``top-22`` and their fixes are in the run record on
 the top logic on the 70.2 um partitions.
 
+Routed top
+----------
+
+Run ``top-25`` took the top from its floorplan to GDS on the final views of
+``monitor-13`` and ``remap-10``. The monitor's final outline (126.792 um)
+made the die 526.494 x 164.700 um, since the floorplan leaves one M5 pitch
+and one site beyond the monitor row for the partitions' track rounding. The
+clock tree, repair on the first global route, a second global route, two
+rounds of detailed routing and the final stage gave -111.4 ps of setup and
+-67.0 ps of hold on extracted wires, with 3,325 router violations left,
+most in the spine strip. Its whole sign-off run, flat timing across the
+levels and their figures are in the run records on routing the top and on
+flat timing across the levels.
+
 Not run
 -------
 
-* No clock tree, hold repair, routing, DRC or LVS yet.
-* A trial global route on the ``top-11`` database stopped with ``GRT-0229``
-  (vertical edge usage 65535 at gcell 440, 120, near the north edge over the
-  remap engine) with a layer adjustment of 0.5, and ended without a message
-  without one. The routing stage has to find the cause first.
-* No static IR drop analysis on the top grid (M8 and M9 have no resistance in
-  the platform), and no flat timing across the levels.
+* More rounds of detailed routing at the top, and the post-route ECO.
+* The clock balance between corners at the port registers, which the
+  sign-off run reads as 136 ps of port skew at the slow corner.
 * The 4:1 die (see Die and partitions).

@@ -269,5 +269,10 @@ What this leaves out
 The partitions' timing views are written from the routed partitions, and the
 top is timed with them. Paths inside a partition are judged at its own level
 and again in the flat run across both levels, which is where the budgets
-above are shown to add up. Margins on the SRAM paths rest on the typical-only
-views and are estimates until slow and fast views exist.
+above are shown to add up. On the first routed top (``top-25`` with
+``monitor-13`` and ``remap-10``) they do not yet: the configuration bus from
+the top's port register to the far monitor misses setup by 151.0 ps at the
+slow corner, against 100.9 ps on the monitor's views at the top, and the
+configuration and event pins miss hold at both corners (run record: flat
+timing across the levels). Margins on the SRAM paths rest on the
+typical-only views and are estimates until slow and fast views exist.

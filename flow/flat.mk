@@ -32,13 +32,21 @@ flat-$(1)-$(2):
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(corner),$(mode)))))
 
-# The sessions take a thread each, so make -j4 runs them side by side.
+# The sessions take a thread each, so make -j4 runs them side by side. The
+# target fails unless every worst slack of every session is at least 0.
+FLAT_SUMMARIES = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(corner)/$(mode)_summary.txt))
+
 flat-timing: $(FLAT_RUNS)
 	@for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    echo; sed '/^Libraries/,$$d' $(FLAT_OUT)/$$corner/$${mode}_summary.txt; \
 	  done; \
 	done
+	@echo
+	@awk '/^  (setup|hold) worst slack/ { total++; if ($$4 + 0 < 0) { missed++; print "miss: " FILENAME ": " $$1 " " $$4 " ps" } } \
+	  END { if (total != 2 * $(words $(FLAT_SUMMARIES))) { print "FAIL flat_timing: " total " worst slacks read"; exit 1 } \
+	        if (missed) { print "FAIL flat_timing: " missed " of " total " worst slacks below 0"; exit 1 } \
+	        print "PASS flat_timing: " total " worst slacks at least 0" }' $(FLAT_SUMMARIES)
 
 # BAD INPUTS
 # Each case must stop the run with its fault named. The second gives the

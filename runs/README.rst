@@ -237,13 +237,37 @@ reached. Record: clock tree and global route of the partitions.
      - 21,596 / 6,577
      - 0
    * - monitor-13
-     - global route on the RTL with the threshold product at E5, no overflow; detailed route at 5 violations and still running when recorded (record: loss compare of the monitor)
-     - -139.2
-     - -14,817.8
-     - -66.2
+     - final and GDS, threshold product at E5, 32 router rounds; the top's monitor in ``top-25`` (record: loss compare of the monitor)
+     - -124.1
+     - -13,391.7
+     - -42.3
      - 0
-     - 8,622 / 
-     - not finished
+     - 8,622 / 3,917
+     - 6
+   * - monitor-14
+     - global route, compare over E5, E6 and E7; stopped in the first router round (record: loss compare of the monitor)
+     - -46.9
+     - -991.0
+     - -7.7
+     - 0
+     - 8,727 / 3,846
+     - not routed
+   * - monitor-15
+     - global route, compare stages on the free clock; detailed route on 4 threads stopped after its 18th round (282 violations) (record: loss compare of the monitor)
+     - -66.0
+     - -1,488.1
+     - -27.9
+     - 0
+     - 8,667 / 3,841
+     - 55 after 17 rounds
+   * - monitor-16
+     - global route, latch select a cycle ahead, free configuration input registers (record: loss compare of the monitor)
+     - -54.7
+     - -490.0
+     - -13.0
+     - 0
+     - 8,682 / 3,838
+     - not routed
 
 Stage by stage, on the way to those finals:
 
@@ -482,8 +506,17 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 85,315 / 4,519 (global route)
      - 3,547 router violations
+   * - top-25
+     - final and GDS on the final views of ``monitor-13`` and ``remap-10``, two rounds of detailed routing, whole sign-off run (records: routing the top, flat timing across the levels)
+     - -111.4 (final), -122.7 (sign-off)
+     - -21,200.9 (final)
+     - -67.0 fast, -75.1 slow (final)
+     - 0
+     - 85,960 / 4,545 (global route)
+     - 3,325 router violations
 
-``top-22`` is the database in ``build/frr_top/5_place.odb``, pictured in
-``frr_top_place.png``. It meets the placement target of -42 ps or better.
+``top-25`` is the database in ``build/frr_top/``, and its placed stage is
+pictured in ``frr_top_place.png``. ``top-22`` met the placement target of
+-42 ps or better.
 Hold and the electrical limits were not read on it. ``top-17`` met the target
 on the first partitions and broke no slew, capacitance or fanout limit.

@@ -193,7 +193,10 @@ other paths: the configuration write pin into the input registers' clock
 gate (-53.1 ps, a pin budget of 70% against a clock gate's early clock) and
 the event path into the heartbeat ages (-34.0 ps).
 
-The detailed route of ``monitor-15`` ran on to its final.
+The detailed route of ``monitor-15`` ran on 4 threads beside the top's runs.
+Its violations went from 20,701 after the first round to 55 after the 17th,
+in about three hours, and the 18th round ended at 282. The route was then
+stopped to leave the cores to the top's sign-off run. It has no final.
 
 Selects a cycle ahead (``monitor-16``)
 --------------------------------------
@@ -209,3 +212,35 @@ Three RTL changes follow from those paths, with no change at any port:
 
 Every bench run passes at the unit, the design check passes and the
 monitor's mutants pass.
+
+At the global route of ``monitor-16`` (on 3 threads, judged there only):
+
+=================== ============ ============ ============
+Stage               Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-16 place    +1.9                      (ideal)
+monitor-16 cts      +3.1         0.0          -17.0 fast
+monitor-16 grt      -54.7        -490.0       -13.0 fast
+=================== ============ ============ ============
+
+TNS fell to a third of ``monitor-15``'s. The worst path is now the new
+select itself, from ``u_ratio.total_path[1]`` into ``u_report.compare_latch``
+through a buffer that drives 34 loads (146 ps) and twelve levels of AND3 and
+OR3 cells. Its launch clock arrives 336.8 ps after the edge and its capture
+clock 257.4 ps. After the tree, on placement estimates, both registers read
+231 to 233 ps, and the free registers spread over 220 to 240 ps and the
+gated ones over 180 to 220 ps (a probe session on the clock tree database,
+not kept). So about 100 ps of the launch's latency comes from the routed
+clock wires on M4 and M5, which the tree builder did not plan for. The next
+runs have to look at those clock routes and at repair after the last global
+route; the RTL changes of this section stay.
+
+A read of the global route guides of ``monitor-16`` (a short odb session)
+shows where the launch's latency comes from. The tree's upper nets take M4
+and M5 as the route settings ask, but the leaf nets are routed on M1 to M3,
+and the launch's leaf takes a long way round::
+
+  clknet_leaf_1_clk_regs   9 pins, 19.9 um box, guides 69.0 um on M1 to M3
+  clknet_leaf_10_clk_regs 13 pins,  8.9 um box, guides 33.6 um on M1 to M3
+
+so the leaf nets' layers and detours are the next item for the clock stage.

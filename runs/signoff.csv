@@ -7,18 +7,18 @@ plane_monitor,bench_lookup_latency,5
 plane_monitor,bench_lookup_rate,1
 plane_monitor,bench_range_depth,1024
 plane_monitor,bench_sweep_cycles,128
-plane_monitor,cell_area_um2,3757.6
-plane_monitor,core_area_um2,8622.03
-plane_monitor,die_area_um2,8832.56
+plane_monitor,cell_area_um2,3917.44
+plane_monitor,core_area_um2,8689.21
+plane_monitor,die_area_um2,8900.8
 plane_monitor,excepted_endpoints,0
 plane_monitor,exceptions,2
-plane_monitor,hold_slack_ns,-0.153343
+plane_monitor,hold_slack_ns,-0.042324
 plane_monitor,period_ns,0.84
-plane_monitor,power_mw,36.5552
-plane_monitor,setup_slack_ns,-0.389102
-plane_monitor,synth_cells,27080
-plane_monitor,timed_endpoints,15230
-plane_monitor,wire_length_um,220713
+plane_monitor,power_mw,44.6588
+plane_monitor,setup_slack_ns,-0.1241
+plane_monitor,synth_cells,27337
+plane_monitor,timed_endpoints,15262
+plane_monitor,wire_length_um,236037
 remap_engine,bench_cycles,7520
 remap_engine,bench_detect_latency,11
 remap_engine,bench_event_rate,1

@@ -95,3 +95,42 @@ database, which has no layout. The merge, the top's sign-off run and the
 flat timing across the levels wait for the monitor's final views
 (``monitor-13``), whose detailed route was at 5 violations when this record
 was written. None of them has run.
+
+Run ``top-25``: the top on the monitor's final views
+----------------------------------------------------
+
+``top-25`` rebuilds the top from its floorplan on the views written from the
+final databases of ``monitor-13`` and ``remap-10``, with the clock stage that
+buffers each SRAM's clock (no SRAM sits at the top, so only the scan buffers
+apply there). The monitor's final outline is 126.792 um wide, and the first
+floorplan stopped::
+
+  [ERROR MPL-0034] Cannot place u_monitor_3 at (399.072, 7.056) (525.864, 77.256),
+  outside of the core (0.54, 0.54) (525.852, 164.16).
+
+Each partition's origin is rounded up onto an M5 track and the rows end on a
+whole site, so the floorplan now leaves one M5 pitch and one site beyond the
+monitor row (die 526.494 x 164.700 um).
+
+========================= ============ ============== ======================
+Stage                     Setup (ps)   TNS (ps)       Hold (ps)
+========================= ============ ============== ======================
+top-25 place              -23.8        -23.8          (ideal)
+top-25 cts                -133.7       -28,579.2      -45.5 fast, -72.4 slow
+top-25 grt                -165.0       -38,276.7      -77.7 fast, -75.4 slow
+top-25 final              -111.4       -21,200.9      -67.0 fast, -75.1 slow
+========================= ============ ============== ======================
+
+The global route took 2,176 s and left no overflow. The detailed route ran
+its two rounds in 2,809 s on 8 threads and ended with 3,325 violations
+(16,449 after the first round), mostly end-of-line keep-outs, shorts and
+spacing on the lower layers of the top-logic region at the west end. The
+final stage wrote the layout (177 MB).
+
+The worst setup paths at the final stage run from the configuration port
+registers into the clock gates of the aggregator's ACTIVE mirror words
+(-111.4 ps), from the decoder's operation register into the read-back
+register (-101.3 ps), from ``config_data`` into the decoder's slots
+(-101.2 ps) and from ``response_ready`` into the remap engine (-95.2 ps).
+The worst slews are 511 ps against the 320 ps limit, on nets that the second
+global route took on new detours after repair.
