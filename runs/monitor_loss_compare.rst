@@ -244,3 +244,26 @@ and the launch's leaf takes a long way round::
   clknet_leaf_10_clk_regs 13 pins,  8.9 um box, guides 33.6 um on M1 to M3
 
 so the leaf nets' layers and detours are the next item for the clock stage.
+
+Whole sign-off run of ``monitor-13``
+------------------------------------
+
+``monitor-13`` is the monitor in the top's run ``top-25``, so it got the
+whole run (``signoff run signoff/plane_monitor.toml --record``). Its RTL is
+that of commit 3370f23, and the run was made in a checkout of that commit so
+that the RTL, equivalence and gate-level checks compare the layout with its
+own RTL. That checkout has no lock folder beside it, so the lock check reads
+N/A in this run; CI compares the lock on every landing. The run took
+2,688 s on 3 cores::
+
+  FAIL  lvs          6 of 7 items passed   2 shorts: VDD to _22121_, g_pair[0].u_counter.read_data[1] to read_data[32]
+  OPEN  electrical   7 of 13 items passed  slew/func/SS: 197 pins over; worst place5139/A 0.402 ns
+  OPEN  slack        29 of 36 items passed setup/func/SS: -0.1241 ns; hold/func/FF: -0.042324 ns
+  FAIL  routing      4 of 8 items passed   1 M4 spacing, 5 shorts at g_pair[0].u_counter
+  OPEN  ir           0 of 2 items passed   VDD: a source point lies on no wire of VDD; VSS 2.9349 %
+  OPEN  clocks       8 of 10 items passed  slew/func/TT: 237.48 ps at u_forward.earlier_hit/CLK
+  PASS  drc, macros, crossings, bench, coverage, mutants, power, sdc, constrained and the rest
+
+Equivalence, RTL and the gate-level bench failed only on their pending rows
+from ``monitor-11``, whose SRAM clock fault is gone: nothing failed under
+them, and the rows are removed. The figures are in ``runs/signoff.csv``.
