@@ -1,4 +1,26 @@
 name,figure,value
+frr_top,bench_cycles,7524
+frr_top,bench_detect_latency,12
+frr_top,bench_event_rate,1
+frr_top,bench_insert_rate,1
+frr_top,bench_lookup_latency,5
+frr_top,bench_lookup_rate,1
+frr_top,bench_range_depth,1024
+frr_top,bench_sweep_cycles,128
+frr_top,cell_area_um2,4545.15
+frr_top,core_area_um2,85960.4
+frr_top,die_area_um2,86713.6
+frr_top,excepted_endpoints,2
+frr_top,exceptions,6
+frr_top,hold_slack_ns,-0.058049
+frr_top,max_delays_ns,6.504
+frr_top,period_ns,0.84
+frr_top,power_mw,79.5671
+frr_top,setup_slack_ns,-0.122663
+frr_top,sweep_cycles_per_entry,0.125
+frr_top,synth_cells,22749
+frr_top,timed_endpoints,20155
+frr_top,wire_length_um,408231
 plane_monitor,bench_cycles,7520
 plane_monitor,bench_detect_latency,11
 plane_monitor,bench_event_rate,1

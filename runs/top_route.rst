@@ -134,3 +134,38 @@ register (-101.3 ps), from ``config_data`` into the decoder's slots
 (-101.2 ps) and from ``response_ready`` into the remap engine (-95.2 ps).
 The worst slews are 511 ps against the 320 ps limit, on nets that the second
 global route took on new detours after repair.
+
+Whole sign-off run of ``top-25``
+--------------------------------
+
+``signoff run signoff/frr_top.toml --record`` on 6 cores took 5,077 s, most
+of it in the DRC deck over 181 of the die's 901 windows::
+
+  PASS  lock, placement, size, design, equiv, parasitics, corners, grid, bench, power,
+        macros, rtl, exceptions, constrained, gatesim, sdc, coverage, mutants, goals
+  FAIL  structure    17 constant outputs not listed: notify_data[44] ... (fixed since)
+  FAIL  crossings    7 crossings with no entry: u_remap.config_rdata[31] ... (fixed since)
+  FAIL  slack        setup/func/SS: -0.12266 ns, config_data[3] to u_decoder.gen_slot[1].stored_data[3]; 803 of 9980 endpoints
+                     hold/func/SS: -0.058049 ns; hold/func/FF: -0.053151 ns, event3_valid to gen_plane[3].u_skid.in_ready
+  FAIL  clocks       port_skew/func/SS/clk: 0.13639 ns, gen_plane[3].u_skid.accepted at 0.8889, mean 0.7525; 265 of 834
+  FAIL  electrical   slew/func/SS: 97 pins over; worst _38135_/A 0.5109 ns
+  FAIL  routing      4 of 39 items passed (the router's 3,325 violations)
+  FAIL  lvs          185 shorts, VDD to VSS among them
+  FAIL  drc          12 rules that stock blocks do not break, 206 of them M6.W.2 along the spine strip
+  ERROR ir           power.sources: ['M9', 560.5, 6] lies on no wire of VDD
+  FAIL  levels       no run of its own has judged the monitor's GDS; remap-10's report predates the RTL changes
+
+Three of those were faults of the configuration, mended after the run:
+the seven read-data bits that the remap engine ties low now have case
+analysis in the top's SDC, like its other tied outputs; the notification
+word's bits 59:44 and 63, which no notification type uses, are listed as
+constant outputs; and the bump table, which ran to x = 635.5 um on a die
+526.494 um wide, now holds the 21 columns that lie on the die. A run of
+``structure``, ``crossings`` and ``ir`` alone after that passed the first two
+and read the top's drop at 3.15% on VDD and 3.68% on VSS against its 2%
+share, worst at the remap engine.
+
+The M6.W.2 markers stand every 5 um along the spine strip between the
+monitor row and the remap engine (y 80 to 87 um), where the grid's via
+stacks land; they were read off the run's markers and not yet traced to a
+grid rule. The top's figures are in ``runs/signoff.csv``.
