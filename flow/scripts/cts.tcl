@@ -8,33 +8,7 @@ unset_dont_use [get_lib_cells SDFHx*]
 # at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# BUFFERS AT PINS
-# A new buffer goes at a point that is clamped into the core, and the next
-# detailed placement legalizes it.
-set core [$block getCoreArea]
-
-proc place_at {inst x y} {
-  global core
-  set master [$inst getMaster]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Puts a buffer between one load pin and the rest of its net.
-proc buffer_load {load master name x y} {
-  global block
-  set net [$load getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  set buffered [odb::dbNet_create $block "${name}_net"]
-  $load disconnect
-  $load connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  place_at $buffer $x $y
-  return $buffer
-}
+source [file dirname [info script]]/pin_buffers.tcl
 
 proc port_index {bterm prefix} {
   return [string trim [string range [$bterm getName] [string length $prefix] end] {[]}]
@@ -149,7 +123,15 @@ puts "CTS [llength $sram_pins] SRAM clock pins held off the tree"
 
 # CLOCK TREE
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# Leaf clusters can be bounded per level. The router takes leaf nets on the
+# signal layers, where a leaf of 20 sinks over 50 um took detours of up to
+# three times its box in the monitor.
+set cluster_args {}
+if {[info exists ::env(FRR_CLUSTER_SIZE)]} {
+  lappend cluster_args -sink_clustering_size $::env(FRR_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(FRR_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cluster_args \
   -root_buf $::env(FRR_CLOCK_BUFFER) -buf_list $::env(FRR_CLOCK_BUFFER)
 
 # SRAM CLOCKS ON THE REGISTER TREE
