@@ -526,11 +526,16 @@ Clocks
 
 There is one clock tree at the top, from the ``clk`` pin at the middle of the
 north edge, down to the spine and along it to the five partition clock pins.
-Each partition builds its own tree from its pin, with the SRAM clock pins on
-the register tree, and the top's tree is balanced to the partitions' measured
-insertion delays. Clock gates are ICG cells behind a wrapper with SE on
-``scan_en``. Flat timing across the levels is the judge. The trees are not
-built yet.
+Each partition builds its own tree from its pin. Its SRAM clock pins are kept
+off the tree builder's macro tree and each is clocked by a buffer of its own,
+fed at the level of the nearest ungated register leaf. The top's tree
+builder balances the top's registers against the partitions' clock pins plus
+the insertion delay that their views give. The routed wires of the top's
+tree are slower than that estimate, so after the first global route each
+partition clock pin gets a chain of clock buffers that brings the
+partition's earliest registers (the view's ``min_clock_tree_path``) to the
+mean clock arrival of the top's registers. Clock gates are ICG cells behind a
+wrapper with SE on ``scan_en``. Flat timing across the levels is the judge.
 
 Power
 ~~~~~

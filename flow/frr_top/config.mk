@@ -71,3 +71,7 @@ export FRR_MAX_DISPLACEMENT = 100 60
 export FRR_CENTRE_SHARE = 0.35
 export FRR_SKID_WIDTH = 40.0
 export FRR_MAX_LAYER = M7
+
+# CLOCK
+# Delay at each partition's clock pin, sized after the first global route
+export FRR_CLOCK_LATENCY_TCL = $(REPO_DIR)/flow/frr_top/clock_latency.tcl

@@ -27,6 +27,12 @@ file delete -force $out_dir/7_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
+# PARTITION CLOCK DELAY
+if {[info exists ::env(FRR_CLOCK_LATENCY_TCL)]} {
+  source [file dirname [info script]]/pin_buffers.tcl
+  source $::env(FRR_CLOCK_LATENCY_TCL)
+}
+
 # REPAIR ON ROUTED WIRES
 # Each incremental repair re-routes only the nets that it touched. Where the
 # first route leaves overflow, each of those re-routes also rips up and routes
