@@ -58,6 +58,8 @@ export FRR_M9_WIDTH = 1.6
 export FRR_M9_PITCH = 50.0
 export FRR_M9_OFFSET = 10.5
 export FRR_STACK_CUT_PITCH = 0.08
+# Six cut rows give an M6 pad of 454 nm in each stack.
+export FRR_STACK_MAX_ROWS = 6
 export FRR_M9_CUT_PITCH = 0.114
 
 # PLACEMENT AND ROUTING LAYERS
