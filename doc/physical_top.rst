@@ -288,7 +288,9 @@ coordinates to ``build/frr_top/3_pdn_stacks.txt``, for the partitions' own
 IR runs, and ``flow/scripts/power_sources.py`` turns them into the
 ``[power]`` tables of the partitions' sign-off configurations. The stacks use a cut pitch of 0.08 um on V5 to V7 and 0.114 um on V8,
 because pdngen's default arrays break the spacing rules of the kit's deck
-above M6. ``check_power_grid`` finds every shape of VDD and VSS connected
+above M6. A stack would also fill the whole crossing of an M5 strap and an M8
+strap on M6 (1.57 um, where M6 may be at most 640 nm tall), so each M5 to M8
+connection has at most six cut rows, which leaves M6 pads of 432 and 454 nm. ``check_power_grid`` finds every shape of VDD and VSS connected
 (a session on the ``3_pdn.odb`` of ``top-17``). The platform gives M8 and M9
 no resistance, so the flow's own drop analysis cannot run on this grid until
 they get one (``set_layer_rc``). The static IR drop has not been analysed
@@ -408,4 +410,6 @@ Not run
 * More rounds of detailed routing at the top, and the post-route ECO.
 * The clock balance between corners at the port registers, which the
   sign-off run reads as 136 ps of port skew at the slow corner.
+* A routed top with the partition clock delay of the global route stage and
+  with the stacks of at most six cut rows.
 * The 4:1 die (see Die and partitions).

@@ -261,12 +261,20 @@ reached. Record: clock tree and global route of the partitions.
      - 8,667 / 3,841
      - 55 after 17 rounds
    * - monitor-16
-     - global route, latch select a cycle ahead, free configuration input registers (record: loss compare of the monitor)
-     - -54.7
-     - -490.0
-     - -13.0
+     - final and GDS, latch select a cycle ahead, free configuration input registers, 32 router rounds; whole sign-off run (record: loss compare of the monitor)
+     - -122.2
+     - -2,148.6
+     - -5.7
      - 0
      - 8,682 / 3,838
+     - 4
+   * - monitor-17
+     - global route, leaf clusters bounded to 10 sinks and 20 um; not routed further (record: loss compare of the monitor)
+     - -28.7
+     - -223.7
+     - -28.4
+     - 0
+     - 8,682 / 3,824
      - not routed
 
 Stage by stage, on the way to those finals:

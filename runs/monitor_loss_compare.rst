@@ -267,3 +267,76 @@ N/A in this run; CI compares the lock on every landing. The run took
 Equivalence, RTL and the gate-level bench failed only on their pending rows
 from ``monitor-11``, whose SRAM clock fault is gone: nothing failed under
 them, and the rows are removed. The figures are in ``runs/signoff.csv``.
+
+Route and whole sign-off run of ``monitor-16``
+----------------------------------------------
+
+``monitor-16`` went on from its global route to the detailed route on 8
+threads (5,058 s, 32 rounds), the final stage and the views::
+
+  [INFO DRT-0199]   Number of violations = 16074.     (round 0)
+  [INFO DRT-0199]   Number of violations = 47.        (round 9)
+  [INFO DRT-0199]   Number of violations = 4.         (round 31)
+
+=================== ============ ============ ============
+Stage               Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-16 grt      -54.7        -490.0       -13.0 fast
+monitor-16 final    -122.2       -2,148.6     -5.7 fast
+=================== ============ ============ ============
+
+Setup lost 68 ps from the global route to the extracted wires, on the same
+path. On the final database the select's launch clock is at 332.8 ps and its
+capture clock at 250.8 ps, the select lines pass three buffers (the last
+drives 36 loads) and one OA211 input behind a long wire takes 199 ps::
+
+  332.8  u_ratio.total_path[1]$_DFF_P_/CLK
+  617.2  place3392/Y (BUFx6f_ASAP7_75t_L)      36 loads
+  816.5  _48518_/Y (OA211x2_ASAP7_75t_R)
+  1193.0 u_report.compare_latch$_SDFF_PP0_/D   slack -122.2
+
+With no clock skew the path would still miss by about 40 ps, so the 256-way
+select does not fit one cycle on routed wires as it is placed. Either the
+select is split over two cycles (a 32-way pick in each latch row a cycle
+earlier, with the writes in flight bypassed), or the latch array and its
+select tree are kept together by placement. Neither has been tried.
+
+``signoff run signoff/plane_monitor.toml --record`` on ``monitor-16`` in
+this checkout took 688 s::
+
+  OPEN  slack        setup/func/SS -0.12216 ns (149 endpoints); hold/func/FF -0.005655 ns (3 endpoints)
+  OPEN  electrical   slew/func/SS 156 pins over, worst _46881_/A1 0.446 ns; one pin 0.9 fF over its capacitance
+  OPEN  routing      1 M4 spacing and shorts on M2, M3 and M4 at g_pair[0].u_counter (50.6, 18.3 um)
+  OPEN  lvs          1 short: g_pair[0].u_counter.read_data[34] to read_data[53] to net2318
+  OPEN  ir           VDD 3.2033 %, VSS 2.9366 % against 1 %
+  FAIL  clocks       nothing fails under the pending row plane_monitor:clocks
+  PASS  lock, drc, macros, equiv, rtl, gatesim, bench, coverage, mutants, power, crossings and the rest
+
+The clock check passes now that each SRAM has a clock buffer of its own
+(monitor-13 read 237 ps of clock slew), so its pending row is removed. The
+router's last violations sit at the same pins of ``g_pair[0].u_counter`` as
+on ``monitor-13``, which points at pin access there rather than at chance.
+
+Trial: bounded leaf clusters (``monitor-17``)
+---------------------------------------------
+
+``monitor-17`` took ``monitor-16``'s placement through the clock stage and
+the global route with ``FRR_CLUSTER_SIZE=10`` and ``FRR_CLUSTER_DIAMETER=20``
+(the tree builder had chosen 20 sinks over 50 um for the free register
+tree). It was judged at the global route and not routed further:
+
+=================== ============ ============ ============
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-16 grt      -54.7        -490.0       -13.0 fast
+monitor-17 cts      +5.5         0.0          -24.4 fast
+monitor-17 grt      -28.7        -223.7       -28.4 fast
+=================== ============ ============ ============
+
+The leaf nets hardly changed: 455 leaf nets against 456, with guides 2.7
+times their boxes in both (an odb read of each run's guides). Most leaves sit
+behind the clock gates of the latch and age rows, where a row of 32 flops is
+spread over 40 um by placement, and the bounds do not reach them. The worst
+paths still have 40 to 55 ps of launch against capture clock. So the bounds
+are not taken into the flow's settings, and the gated row leaves are the
+next thing to look at.
