@@ -14,6 +14,7 @@ module monitor_config (
   output logic [255:0] active_next,   // ACTIVE after the coming edge
   output logic [255:0] activate,      // paths made active at the coming edge
   output logic [7:0]   active_load,   // ACTIVE rows written at the coming edge
+  output logic [31:0]  active_word,   // ACTIVE row of a write at the coming edge
   output logic [6:0]   threshold,
   output logic [9:0]   minimum_sends,
   output logic [3:0]   heartbeat_limit,
@@ -79,6 +80,7 @@ module monitor_config (
   end
 
   assign activate = active_next & ~active;
+  assign active_word = wdata_q;
 
   // LOSS AND HEARTBEAT LIMIT
   logic       loss_load;

@@ -3,6 +3,7 @@ module monitor_report (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic [7:0]   pick_path,     // path of the compare after next
   input  logic [7:0]   next_path,     // path of the next compare
   input  logic         sum_valid,
   input  logic [7:0]   sum_path,
@@ -10,7 +11,9 @@ module monitor_report (
   input  logic         scan_request,
   input  logic [7:0]   scan_path,
   input  logic [255:0] activate,
+  input  logic [255:0] active_next,
   input  logic [7:0]   active_load,
+  input  logic [31:0]  active_word,   // ACTIVE row of a write at the coming edge
   input  logic         rearm,
   output logic         loss_report,
   output logic         report_valid,
@@ -27,21 +30,35 @@ module monitor_report (
   logic         held_crossing;
 
   // LATCH OF THE NEXT COMPARE
-  // The latch that a compare reads is selected a cycle ahead from the E6
-  // path, with the coming edge's clears and writes applied, so the 256-way
-  // select stays off the path from the compare to the report register.
-  logic next_latch;
-  logic compare_latch;
+  // The latch that a compare reads is picked over two cycles, so that no
+  // cycle holds a 256-way select. From the E4 path each latch row picks its
+  // latch and ACTIVE bit as they will be after the coming edge. From the E5
+  // path the row is taken, and the next edge's clears and writes apply.
+  logic [255:0] latch_next;
+  logic [7:0]   row_latch;
+  logic [7:0]   row_active;
+  logic         next_activate;
+  logic         next_latch;
+  logic         compare_latch;
+
+  for (genvar row = 0; row < 8; row++) begin : g_pick
+    always_ff @(posedge clk) begin
+      row_latch[row] <= latch_next[{3'(row), pick_path[4:0]}];
+      row_active[row] <= !reset & active_next[{3'(row), pick_path[4:0]}];
+    end
+  end
+
+  assign next_activate = active_load[next_path[7:5]] & active_word[next_path[4:0]] & ~row_active[next_path[7:5]];
 
   always_comb begin
-    if (reset | rearm | activate[next_path]) begin
+    if (reset | rearm | next_activate) begin
       next_latch = 1'b0;
     end else if (sum_valid & (sum_path == next_path)) begin
       next_latch = crossing;
     end else if (held_valid & (held_path == next_path)) begin
       next_latch = held_crossing;
     end else begin
-      next_latch = latches[next_path];
+      next_latch = row_latch[next_path[7:5]];
     end
   end
 
@@ -82,12 +99,18 @@ module monitor_report (
       logic latch;
 
       // Each acknowledgment leaves the latch equal to its crossing, and clears win
-      always_ff @(posedge row_clock) begin
+      always_comb begin
         if (reset | rearm | activate[Path]) begin
-          latch <= 1'b0;
+          latch_next[Path] = 1'b0;
         end else if (held_valid & (held_path == 8'(Path))) begin
-          latch <= held_crossing;
+          latch_next[Path] = held_crossing;
+        end else begin
+          latch_next[Path] = latch;
         end
+      end
+
+      always_ff @(posedge row_clock) begin
+        latch <= latch_next[Path];
       end
 
       assign latches[Path] = latch;

@@ -59,6 +59,7 @@ module plane_monitor (
   // CONFIGURATION
   logic [255:0] active;
   logic [255:0] active_next;
+  logic [31:0]  active_word;
   logic [255:0] activate;
   logic [7:0]   active_load;
   logic [6:0]   threshold;
@@ -81,6 +82,7 @@ module plane_monitor (
     .active_next     (active_next),
     .activate        (activate),
     .active_load     (active_load),
+    .active_word     (active_word),
     .threshold       (threshold),
     .minimum_sends   (minimum_sends),
     .heartbeat_limit (heartbeat_limit),
@@ -362,6 +364,7 @@ module plane_monitor (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
+    .pick_path    (e4_path),
     .next_path    (total_path),
     .sum_valid    (sum_valid),
     .sum_path     (sum_path),
@@ -369,7 +372,9 @@ module plane_monitor (
     .scan_request (scan_request),
     .scan_path    (scan_path),
     .activate     (activate),
+    .active_next  (active_next),
     .active_load  (active_load),
+    .active_word  (active_word),
     .rearm        (rearm),
     .loss_report  (loss_report),
     .report_valid (report_valid),
