@@ -276,6 +276,14 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 8,682 / 3,824
      - not routed
+   * - monitor-18
+     - global route, loss latch picked over two cycles (record: loss compare of the monitor)
+     - -47.9
+     - -2,145.7
+     - -11.7
+     - 0
+     - 8,682 / 3,890
+     - not routed
 
 Stage by stage, on the way to those finals:
 

@@ -297,9 +297,8 @@ drives 36 loads) and one OA211 input behind a long wire takes 199 ps::
 
 With no clock skew the path would still miss by about 40 ps, so the 256-way
 select does not fit one cycle on routed wires as it is placed. Either the
-select is split over two cycles (a 32-way pick in each latch row a cycle
-earlier, with the writes in flight bypassed), or the latch array and its
-select tree are kept together by placement. Neither has been tried.
+select is split over two cycles, or the latch array and its select tree are
+kept together by placement. The split was taken (``monitor-18`` below).
 
 ``signoff run signoff/plane_monitor.toml --record`` on ``monitor-16`` in
 this checkout took 688 s::
@@ -340,3 +339,36 @@ spread over 40 um by placement, and the bounds do not reach them. The worst
 paths still have 40 to 55 ps of launch against capture clock. So the bounds
 are not taken into the flow's settings, and the gated row leaves are the
 next thing to look at.
+
+Two-cycle latch select (``monitor-18``)
+---------------------------------------
+
+The E4 path now picks, in each of the eight latch rows, the latch's value
+after the coming edge (its clears and the held write applied) into
+``u_report.row_latch``. The E5 path then takes the row and applies the next
+edge's clears and writes, which gives the same value as the single select
+did. The clear term ``activate[next_path]`` was a 256-way select of its own
+(``active_next & ~active``), so each row also registers the ACTIVE bit after
+the coming edge (``row_active``), and the E5 path combines it with the
+ACTIVE write's row decode and data bit. No port cycle changes, so the
+specification, the model and the bench stay as they are. The bench passes
+every run at the unit and through the monitor, and the monitor's mutants
+pass (``signoff run --only design,bench`` and ``--only mutants``).
+
+``monitor-18`` took the new RTL from synthesis to the global route on 4
+threads:
+
+=================== ============ ============ ============
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+monitor-16 grt      -54.7        -490.0       -13.0 fast
+monitor-18 cts      +1.4         0.0          -11.5 fast
+monitor-18 grt      -47.9        -2,145.7     -11.7 fast
+=================== ============ ============ ============
+
+The row pick reads -43.6 ps, with a hold buffer of 154 ps on the held path's
+compare that the latch flops share, and the worst paths are now the
+heartbeat age clear from ``e3_path`` into the age counters of row 0
+(-47.9 ps, launch 282.4 ps against capture 265.0 ps). TNS went up, almost
+all of it on those age counters. Whether the select holds on extracted
+wires needs ``monitor-18``'s detailed route, which has not run.
