@@ -236,6 +236,14 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 21,596 / 6,577
      - 0
+   * - remap-11
+     - final and GDS, a clock buffer for each SRAM and a buffer on each shared SRAM input; not in the top and no sign-off run (record: clock tree and global route of the partitions)
+     - -36.4
+     - -219.2
+     - -22.2
+     - 0
+     - 21,596 / 6,541
+     - 0
    * - monitor-13
      - final and GDS, threshold product at E5, 32 router rounds; the top's monitor in ``top-25`` (record: loss compare of the monitor)
      - -124.1

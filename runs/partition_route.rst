@@ -226,3 +226,31 @@ What was not checked
 ``monitor-10`` and ``remap-8`` reached no detailed route, so no DRC or
 extracted figure comes from them. Hold at the fast corner after routing was
 not read on them.
+
+Run ``remap-11``: SRAM clock buffers in the engine
+--------------------------------------------------
+
+``remap-11`` took ``remap-10``'s placement through the clock stage that
+gives each SRAM a clock buffer of its own and each shared SRAM input a
+buffer, then the global route (4 threads), the detailed route (5 threads,
+7,807 s, no violation left), the final stage and the views, in a folder of
+its own. Its first global route stopped after repair::
+
+  Error: global_route.tcl, 81 invalid command name "ir/7_antennas.rpt"
+
+because the script was edited while the stage ran and the timer read the
+rest of it from the new file; the stage ran again from the clock tree.
+
+=================== ============ ============ ============
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ============
+remap-10 cts        -6.6         -8.9         -10.3 fast
+remap-10 final      -37.8        -2,780.2     -24.8 fast
+remap-11 cts        +5.6         0.0          -11.6 fast
+remap-11 grt        -5.8         -18.5        -8.7 fast
+remap-11 final      -36.4        -219.2       -22.2 fast
+=================== ============ ============ ============
+
+TNS at the final stage fell to a twelfth. ``remap-11`` is not in
+``build/remap_engine``, because ``top-26`` was built on ``remap-10``'s views,
+and it has had no sign-off run.

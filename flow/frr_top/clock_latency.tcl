@@ -51,6 +51,10 @@ set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
 puts [format "CLOCK top registers at %.1f ps (mean of %d), one clock buffer %.1f ps" \
   $top_latency [llength $top_arrivals] $step]
 
+# The chains are legalized and the whole design is routed again, so that
+# repair reads routed parasitics for every net. Repair on the first route
+# stopped with EST-0104 on the new nets, and so did an incremental route of
+# them (top-26).
 set clock_master [[ord::get_db] findMaster $::env(FRR_CLOCK_BUFFER)]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -64,7 +68,7 @@ foreach inst [$block getInsts] {
   puts [format "CLOCK %s pin at %.1f ps, earliest register %.1f ps later, %d buffers" $name $arrival $inside $count]
 
   # The chain starts at the pin and runs along the partition's edge outside
-  # it, and the detailed placement after repair legalizes it.
+  # it, and is legalized before the second route.
   set pin_box [$pin getBBox]
   set edge_box [$inst getBBox]
   if {[$pin_box yMax] - [$edge_box yMin] > [$edge_box yMax] - [$pin_box yMin]} {
@@ -78,3 +82,7 @@ foreach inst [$block getInsts] {
     [$pin getNet] setSigType CLOCK
   }
 }
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion_clock.rpt -allow_congestion
+estimate_parasitics -global_routing

@@ -1,0 +1,121 @@
+Balancing the top's clock against the partitions
+================================================
+
+Flat timing of ``top-25`` missed setup by 151 ps on the configuration bus
+into the far monitor, where the top's own timing on the partitions' views
+read -100.9 ps. The path itself is short. The clock is not::
+
+  952.7  gen_plane[3].u_config_port.config_write$_SDFF_PN0_/CLK   (top register, launch)
+  581.7  u_monitor_3/u_config.write_q$_SDFF_PN0_/CLK              (monitor register, capture)
+
+What the routed tree looks like
+-------------------------------
+
+Sessions on ``top-25``'s databases (not kept) read the clock arrivals of the
+top's register groups and of the partition clock pins, once on the clock
+tree database with placement estimates and once on the final database with
+its extracted SPEF:
+
+======================================= ============== ==============
+Slow corner (ps)                        cts estimate   final, extracted
+======================================= ============== ==============
+top registers, by group                 466 to 668     703 to 953
+u_decoder, u_aggregator, u_notify       611 to 632     780 to 811
+partition clock pins                    not read       322 to 448
+======================================= ============== ==============
+
+The tree builder put the partitions' clock pins and the 115 clock gates on
+its macro tree, and gave the free register tree a chain of 17 delay buffers
+(455 ps) at its root, so that the registers met the partition pins plus the
+insertion delay of the views (``max_clock_tree_path`` 350 ps in the
+monitor's slow view, 436 ps in the engine's). On placement estimates that
+balance held. Routed, the register tree below the chain came out at 477 ps
+where the estimate had 155: its branches run from the H-tree's sub-region
+centres to register groups at the die's edges and in the spine, and the
+router took them long ways round on M6 and M7::
+
+  ratio  routed  box  net
+  3.89   264     68   delaynet_61_clk              (M6 65 um, M7 197 um)
+  3.11   282     91   clknet_4_11__leaf_clk_regs   (M6 66 um, M7 196 um)
+
+(routed length over half-perimeter, um; 1,011 clock nets route 1.29 times
+their boxes in all). The partitions' earliest registers were then at the pin
+plus the views' ``min_clock_tree_path`` (222 ps in the monitor, 256 ps in
+the engine), 560 to 670 ps, against 780 to 950 ps for the top's registers.
+
+Delay at the partition clock pins
+---------------------------------
+
+The delay has to go on the partition side: shortening the root chain of the
+free registers would move them away from the gated registers, which hang on
+the macro tree. ``flow/frr_top/clock_latency.tcl`` runs in the global route
+stage after the first route. It takes the mean clock arrival of the top's
+registers, each partition pin's arrival and the view's
+``min_clock_tree_path``, and puts a chain of clock buffers at the pin, one
+buffer for each 23.6 ps of difference (the median delay of the tree's own
+delay buffers). On ``top-25``'s final database with its SPEF the script gave::
+
+  CLOCK top registers at 799.6 ps (mean of 4696), one clock buffer 23.6 ps
+  CLOCK u_monitor_0 pin at 338.9 ps, earliest register 222.2 ps later, 10 buffers
+  CLOCK u_monitor_1 pin at 447.9 ps, earliest register 222.2 ps later, 5 buffers
+  CLOCK u_remap pin at 322.3 ps, earliest register 255.8 ps later, 9 buffers
+
+and the configuration bus path into ``u_monitor_3`` read +56.7 ps on the
+views instead of -100.9 ps. The fast corner moves with it: the chain is
+cell delay, as the partitions' own trees are.
+
+In ``top-26`` (the top on ``monitor-16``'s views) the global route stage
+stopped twice after the chains went in::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+first in ``repair_design`` on the first route's parasitics, then in an
+incremental route of the chains. The script now legalizes the chains and
+routes the whole design again (the first route took 3 minutes) before the
+parasitics are estimated for repair.
+
+Via stacks and M6.W.2
+---------------------
+
+The 206 M6.W.2 markers of ``top-25``'s DRC (M6 at most 640 nm tall) stood at
+the grid's via stacks. Each stack filled the crossing of a 0.312 um M5 strap
+and a 1.6 um M8 strap on M6, a pad 1.552 to 1.574 um tall, and all 1,900
+stacks had one (an odb read of the via boxes of ``3_pdn.odb``); the DRC read
+181 of the die's 901 windows. With ``-max_rows 6`` on the M5 to M8
+connections the pads are 432 and 454 nm tall, which is neither above the
+limit nor an even multiple of the minimum width (M6.W.3). A stack then has
+six cut rows on each via layer instead of about nineteen, so about a third
+of the cuts; no drop run has read the grid since.
+
+Global route of ``top-26``
+--------------------------
+
+``top-26`` is the top on ``monitor-16``'s and ``remap-10``'s final views,
+with the partition clock delay and the stacks of at most six cut rows. After
+the first route the script read::
+
+  CLOCK top registers at 859.6 ps (mean of 4696), one clock buffer 23.7 ps
+  CLOCK u_monitor_0 pin at 423.6 ps, earliest register 223.9 ps later, 9 buffers
+  CLOCK u_monitor_1 pin at 478.1 ps, earliest register 223.9 ps later, 7 buffers
+  CLOCK u_monitor_2 pin at 466.3 ps, earliest register 223.9 ps later, 7 buffers
+  CLOCK u_monitor_3 pin at 424.0 ps, earliest register 223.9 ps later, 9 buffers
+  CLOCK u_remap pin at 365.6 ps, earliest register 255.8 ps later, 10 buffers
+
+The stage took 3,410 s with three whole routes and left no overflow:
+
+=================== ============ ============ ==================
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ==================
+top-25 grt          -165.0       -38,276.7    -77.7 fast
+top-26 grt          -299.6       -27,938.1    -53.1 fast
+=================== ============ ============ ==================
+
+TNS fell by a quarter and hold by 25 ps. The repair on the first route now
+starts from the read-back register (``u_decoder.read_word``, -346 ps before
+repair, -127 ps after), since the partitions' read data launches as late as
+the top's registers and crosses to the decoder at the west end in one cycle.
+The worst path at the end of the stage is one that repair itself made: three
+hold buffers (375 ps) on ``u_registers.epoch_period[21]`` and an INVx1
+driving 39 fF with a 620 ps slew on the wires of the last route, into
+``u_registers.return_data[21]`` (-299.6 ps). Slews that the last whole route
+makes after repair are open at the monitor too.
