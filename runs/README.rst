@@ -538,8 +538,16 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 85,960 / 4,545 (global route)
      - 3,325 router violations
+   * - top-26
+     - global route on the final views of ``monitor-16`` and ``remap-10``, partition clock pins delayed after the first route, stacks of at most six cut rows; its detailed route had not ended when this row was written (record: balancing the top's clock against the partitions)
+     - -299.6 (global route)
+     - -27,938.1 (global route)
+     - -53.1 fast, -71.8 slow (global route)
+     - 0
+     - 85,960 / 4,619 (global route)
+     - not routed
 
-``top-25`` is the database in ``build/frr_top/``, and its placed stage is
+``top-25`` is the top whose whole sign-off run is recorded, and its placed stage is
 pictured in ``frr_top_place.png``. ``top-22`` met the placement target of
 -42 ps or better.
 Hold and the electrical limits were not read on it. ``top-17`` met the target
