@@ -252,5 +252,19 @@ remap-11 final      -36.4        -219.2       -22.2 fast
 =================== ============ ============ ============
 
 TNS at the final stage fell to a twelfth. ``remap-11`` is not in
-``build/remap_engine``, because ``top-26`` was built on ``remap-10``'s views,
-and it has had no sign-off run.
+``build/remap_engine``, because ``top-26`` was built on ``remap-10``'s views.
+Its whole sign-off run was made in a checkout of commit f9bbd3d whose build
+folder holds ``remap-11`` (no lock folder beside it, so lock reads N/A; its
+figures stay out of ``runs/signoff.csv``, which holds ``remap-10``'s)::
+
+  OPEN  slack       setup/func/SS -0.036368 ns (22 endpoints); hold/func/SS -0.021572 ns, scan_in[7] to an SI pin
+  OPEN  clocks      slew/func/TT 161.47 ps against 60 (261 of 6,367 pins); port_skew/func/SS 76 ps against 42 (3 of 251)
+  OPEN  electrical  slew/func/SS 37 pins over, worst g_bank[7].u_bank.u_i1_gate.u_icg/SE 0.4207 ns
+  OPEN  ir          VDD: power.sources ['M5', 0.148, 12.986] lies on no wire of VDD; VSS 1.6954 %
+  PASS  the other 22 checks, equiv, rtl, gatesim, drc, lvs and routing among them
+
+Clock slew fell from 194 to 161 ps and the slow slew misses from 25 pins
+to 37 on the scan enables of the clock gates. The VDD drop did not run: the
+source table regenerated from ``top-25``'s stacks has a point at x = 0.148
+um, where the engine has no VDD strap, which is the next thing to read in
+the table's generator.
