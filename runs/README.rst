@@ -539,13 +539,13 @@ and the cell area of the top logic after placement, taps excluded.
      - 85,960 / 4,545 (global route)
      - 3,325 router violations
    * - top-26
-     - global route on the final views of ``monitor-16`` and ``remap-10``, partition clock pins delayed after the first route, stacks of at most six cut rows; its detailed route had not ended when this row was written (record: balancing the top's clock against the partitions)
-     - -299.6 (global route)
-     - -27,938.1 (global route)
-     - -53.1 fast, -71.8 slow (global route)
+     - final and GDS on the final views of ``monitor-16`` and ``remap-10``, partition clock pins delayed after the first route, stacks of at most six cut rows, two rounds of detailed routing; no sign-off run (records: balancing the top's clock against the partitions, flat timing across the levels)
+     - -226.4 (final)
+     - -37,742.1 (final)
+     - -30.1 fast, -8.4 slow (final)
      - 0
      - 85,960 / 4,619 (global route)
-     - not routed
+     - 2,953 router violations
 
 ``top-25`` is the top whose whole sign-off run is recorded, and its placed stage is
 pictured in ``frr_top_place.png``. ``top-22`` met the placement target of

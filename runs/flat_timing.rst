@@ -65,3 +65,44 @@ The other 50 ps lie on the monitor's side of the pin, which its view gives
 as one setup arc; that difference has not been taken apart yet. Hold misses at the slow corner at the configuration and event
 ports repeat the top's clock balance between corners (earlier in this
 record). Each session took four to six minutes and under 3 GB.
+
+Run on ``top-26``
+-----------------
+
+``make -j4 flat-timing`` on ``top-26``'s final netlist and SPEF, with
+``monitor-16`` in all four monitor instances and ``remap-10`` (232 s a
+session, 2.6 GB). ``top-26`` has the partition clock delay of the global
+route stage (record: balancing the top's clock against the partitions) and
+two rounds of detailed routing (2,953 router violations left). Its final
+stage read -226.4 ps of setup and -30.1 ps of hold on the views.
+
+============= ============ ============ ============ ============
+Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
+============= ============ ============ ============ ============
+slow, func    -226.4       -60,127.4    -6.0         -46.1
+slow, shift   +3,968.7     0.0          -2.7         -3.6
+fast, func    +28.7        0.0          -30.1        -1,750.1
+fast, shift   +4,150.8     0.0          -18.2        -195.3
+============= ============ ============ ============ ============
+
+Worst slack of the paths through each partition's pins (slow, func), with
+``top-25``'s for comparison:
+
+============ ============ ============ ============ ============
+Instance     top-25 setup top-26 setup top-25 hold  top-26 hold
+============ ============ ============ ============ ============
+u_monitor_0  +27.6        -110.3       -23.6        +54.9
+u_monitor_1  +193.2       +8.9         -23.6        +3.8
+u_monitor_2  -50.5        -76.2        +106.2       +52.7
+u_monitor_3  -151.0       -108.3       +37.3        +20.7
+u_remap      -109.7       -118.2       +61.2        0.0
+============ ============ ============ ============ ============
+
+Hold across the levels fell from -148.1 to -6.0 ps at the slow corner and
+from -96.9 to -30.1 ps at the fast one, and the shift mode's from -77.9 to
+-18.2 ps. Setup through the far monitor improved by 43 ps, while the paths
+that leave the partitions toward the top lost the slack that the late top
+registers had given them. The worst setup path is inside the top, the same
+one as at its final stage (hold buffers and a slew on
+``u_registers.epoch_period[21]``). The paths through the partitions' pins at
+-76 to -118 ps have not been read one by one yet.

@@ -119,3 +119,25 @@ hold buffers (375 ps) on ``u_registers.epoch_period[21]`` and an INVx1
 driving 39 fF with a 620 ps slew on the wires of the last route, into
 ``u_registers.return_data[21]`` (-299.6 ps). Slews that the last whole route
 makes after repair are open at the monitor too.
+
+Final stage of ``top-26``
+-------------------------
+
+The detailed route ran its two rounds in 2,244 s on 8 threads and left
+2,953 violations (3,325 on ``top-25``). The final stage read:
+
+=================== ============ ============ ==================
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ==================
+top-25 final        -111.4       -21,200.9    -67.0 fast, -75.1 slow
+top-26 final        -226.4       -37,742.1    -30.1 fast, -8.4 slow
+=================== ============ ============ ==================
+
+Hold came close to closing at the slow corner. Setup is worse: the path
+with three hold buffers and a slow slew into ``u_registers.return_data[21]``
+(-226.4 ps), then the event valid ports into the skid buffers' clock gates
+(-152.5 ps) and ``config_data`` into ``u_decoder.config_ready``
+(-145.4 ps). Flat timing on ``top-26`` is in the record on flat timing
+across the levels. ``top-26`` has had no whole sign-off run, and its DRC has
+not been read, so the via stacks' M6 pads have not yet been judged by the
+deck.
