@@ -449,7 +449,9 @@ after the top's settings, because the bus is registered once at the top and
 once at the partition's pins. So a LOSS, HB_LIMIT, ACTIVE or REARM write
 takes effect one edge after a MASK write in the same place of a packet would.
 A read waits for the target's
-``config_rvalid`` and then for the read-data source of the queue to be free.
+``config_rvalid``, which the top registers once more in the spine before the
+decoder takes the data, and then for the read-data source of the queue to be
+free.
 The rules for errors and ``config_ready`` are in the interface document.
 
 Tick generator

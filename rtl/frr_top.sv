@@ -60,6 +60,8 @@ module frr_top (
   logic [31:0] op_wdata;
   logic        return_valid;
   logic [31:0] return_data;
+  logic        merged_valid;
+  logic [31:0] merged_data;
   logic        read_word_valid;
   logic [43:0] read_word;
   logic        read_word_taken;
@@ -426,12 +428,27 @@ module frr_top (
   // READ RETURN
   // Only one operation is outstanding, so the returns are merged by OR.
   always_comb begin
-    return_valid = top_return_valid | remap_rvalid;
-    return_data = (top_return_valid ? top_return_data : 32'd0) | (remap_rvalid ? remap_rdata : 32'd0);
+    merged_valid = top_return_valid | remap_rvalid;
+    merged_data = (top_return_valid ? top_return_data : 32'd0) | (remap_rvalid ? remap_rdata : 32'd0);
     for (int q = 0; q < 4; q++) begin
-      return_valid = return_valid | monitor_rvalid[q];
-      return_data = return_data | (monitor_rvalid[q] ? monitor_rdata[32*q +: 32] : 32'd0);
+      merged_valid = merged_valid | monitor_rvalid[q];
+      merged_data = merged_data | (monitor_rvalid[q] ? monitor_rdata[32*q +: 32] : 32'd0);
     end
+  end
+
+  // The merged return is registered in the spine, so that neither the far
+  // monitor's nor the remap engine's read data crosses the die to the decoder
+  // in the cycle that it leaves its partition.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= merged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_data <= merged_data;
   end
 
   // NOTIFICATIONS
