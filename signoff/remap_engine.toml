@@ -87,26 +87,25 @@ reason = "scan flops are swapped in and stitched by placement during layout, so 
 
 # The partition is fed only where the top's M8 straps drop their via stacks
 # onto its M5 straps. flow/scripts/power_sources.py writes this table from
-# the top's grid (3_pdn_stacks.txt of run top-25, instance u_remap).
+# the top's grid (3_pdn_stacks.txt of run top-26, instance u_remap).
 [power]
 sources.VDD = [
-  ["M5", 0.148, 12.986], ["M5", 2.5, 12.986], ["M5", 12.5, 12.986], ["M5", 22.5, 12.986], ["M5", 32.5, 12.986], ["M5", 42.5, 12.986],
-  ["M5", 52.5, 12.986], ["M5", 62.5, 12.986], ["M5", 72.5, 12.986], ["M5", 82.5, 12.986], ["M5", 92.5, 12.986], ["M5", 102.5, 12.986],
-  ["M5", 112.5, 12.986], ["M5", 122.5, 12.986], ["M5", 132.5, 12.986], ["M5", 142.5, 12.986], ["M5", 152.5, 12.986], ["M5", 162.5, 12.986],
-  ["M5", 172.5, 12.986], ["M5", 182.5, 12.986], ["M5", 192.5, 12.986], ["M5", 202.5, 12.986], ["M5", 212.5, 12.986], ["M5", 222.5, 12.986],
-  ["M5", 232.5, 12.986], ["M5", 242.5, 12.986], ["M5", 252.5, 12.986], ["M5", 262.5, 12.986], ["M5", 272.5, 12.986], ["M5", 282.5, 12.986],
-  ["M5", 292.5, 12.986], ["M5", 302.5, 12.986], ["M5", 312.5, 12.986], ["M5", 0.148, 32.634], ["M5", 2.5, 32.634], ["M5", 12.5, 32.634],
-  ["M5", 22.5, 32.634], ["M5", 32.5, 32.634], ["M5", 42.5, 32.634], ["M5", 52.5, 32.634], ["M5", 62.5, 32.634], ["M5", 72.5, 32.634],
-  ["M5", 82.5, 32.634], ["M5", 92.5, 32.634], ["M5", 102.5, 32.634], ["M5", 112.5, 32.634], ["M5", 122.5, 32.634], ["M5", 132.5, 32.634],
-  ["M5", 142.5, 32.634], ["M5", 152.5, 32.634], ["M5", 162.5, 32.634], ["M5", 172.5, 32.634], ["M5", 182.5, 32.634], ["M5", 192.5, 32.634],
-  ["M5", 202.5, 32.634], ["M5", 212.5, 32.634], ["M5", 222.5, 32.634], ["M5", 232.5, 32.634], ["M5", 242.5, 32.634], ["M5", 252.5, 32.634],
-  ["M5", 262.5, 32.634], ["M5", 272.5, 32.634], ["M5", 282.5, 32.634], ["M5", 292.5, 32.634], ["M5", 302.5, 32.634], ["M5", 312.5, 32.634],
-  ["M5", 0.148, 52.282], ["M5", 2.5, 52.282], ["M5", 12.5, 52.282], ["M5", 22.5, 52.282], ["M5", 32.5, 52.282], ["M5", 42.5, 52.282],
-  ["M5", 52.5, 52.282], ["M5", 62.5, 52.282], ["M5", 72.5, 52.282], ["M5", 82.5, 52.282], ["M5", 92.5, 52.282], ["M5", 102.5, 52.282],
-  ["M5", 112.5, 52.282], ["M5", 122.5, 52.282], ["M5", 132.5, 52.282], ["M5", 142.5, 52.282], ["M5", 152.5, 52.282], ["M5", 162.5, 52.282],
-  ["M5", 172.5, 52.282], ["M5", 182.5, 52.282], ["M5", 192.5, 52.282], ["M5", 202.5, 52.282], ["M5", 212.5, 52.282], ["M5", 222.5, 52.282],
-  ["M5", 232.5, 52.282], ["M5", 242.5, 52.282], ["M5", 252.5, 52.282], ["M5", 262.5, 52.282], ["M5", 272.5, 52.282], ["M5", 282.5, 52.282],
-  ["M5", 292.5, 52.282], ["M5", 302.5, 52.282], ["M5", 312.5, 52.282],
+  ["M5", 2.5, 12.986], ["M5", 12.5, 12.986], ["M5", 22.5, 12.986], ["M5", 32.5, 12.986], ["M5", 42.5, 12.986], ["M5", 52.5, 12.986],
+  ["M5", 62.5, 12.986], ["M5", 72.5, 12.986], ["M5", 82.5, 12.986], ["M5", 92.5, 12.986], ["M5", 102.5, 12.986], ["M5", 112.5, 12.986],
+  ["M5", 122.5, 12.986], ["M5", 132.5, 12.986], ["M5", 142.5, 12.986], ["M5", 152.5, 12.986], ["M5", 162.5, 12.986], ["M5", 172.5, 12.986],
+  ["M5", 182.5, 12.986], ["M5", 192.5, 12.986], ["M5", 202.5, 12.986], ["M5", 212.5, 12.986], ["M5", 222.5, 12.986], ["M5", 232.5, 12.986],
+  ["M5", 242.5, 12.986], ["M5", 252.5, 12.986], ["M5", 262.5, 12.986], ["M5", 272.5, 12.986], ["M5", 282.5, 12.986], ["M5", 292.5, 12.986],
+  ["M5", 302.5, 12.986], ["M5", 312.5, 12.986], ["M5", 2.5, 32.634], ["M5", 12.5, 32.634], ["M5", 22.5, 32.634], ["M5", 32.5, 32.634],
+  ["M5", 42.5, 32.634], ["M5", 52.5, 32.634], ["M5", 62.5, 32.634], ["M5", 72.5, 32.634], ["M5", 82.5, 32.634], ["M5", 92.5, 32.634],
+  ["M5", 102.5, 32.634], ["M5", 112.5, 32.634], ["M5", 122.5, 32.634], ["M5", 132.5, 32.634], ["M5", 142.5, 32.634], ["M5", 152.5, 32.634],
+  ["M5", 162.5, 32.634], ["M5", 172.5, 32.634], ["M5", 182.5, 32.634], ["M5", 192.5, 32.634], ["M5", 202.5, 32.634], ["M5", 212.5, 32.634],
+  ["M5", 222.5, 32.634], ["M5", 232.5, 32.634], ["M5", 242.5, 32.634], ["M5", 252.5, 32.634], ["M5", 262.5, 32.634], ["M5", 272.5, 32.634],
+  ["M5", 282.5, 32.634], ["M5", 292.5, 32.634], ["M5", 302.5, 32.634], ["M5", 312.5, 32.634], ["M5", 2.5, 52.282], ["M5", 12.5, 52.282],
+  ["M5", 22.5, 52.282], ["M5", 32.5, 52.282], ["M5", 42.5, 52.282], ["M5", 52.5, 52.282], ["M5", 62.5, 52.282], ["M5", 72.5, 52.282],
+  ["M5", 82.5, 52.282], ["M5", 92.5, 52.282], ["M5", 102.5, 52.282], ["M5", 112.5, 52.282], ["M5", 122.5, 52.282], ["M5", 132.5, 52.282],
+  ["M5", 142.5, 52.282], ["M5", 152.5, 52.282], ["M5", 162.5, 52.282], ["M5", 172.5, 52.282], ["M5", 182.5, 52.282], ["M5", 192.5, 52.282],
+  ["M5", 202.5, 52.282], ["M5", 212.5, 52.282], ["M5", 222.5, 52.282], ["M5", 232.5, 52.282], ["M5", 242.5, 52.282], ["M5", 252.5, 52.282],
+  ["M5", 262.5, 52.282], ["M5", 272.5, 52.282], ["M5", 282.5, 52.282], ["M5", 292.5, 52.282], ["M5", 302.5, 52.282], ["M5", 312.5, 52.282],
 ]
 sources.VSS = [
   ["M5", 7.5, 15.986], ["M5", 17.5, 15.986], ["M5", 27.5, 15.986], ["M5", 37.5, 15.986], ["M5", 47.5, 15.986], ["M5", 57.5, 15.986],
