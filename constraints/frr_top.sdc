@@ -47,6 +47,11 @@ set_case_analysis 0 [get_pins $tied]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' views give their pins no transition limit, so repair left
+# the nets into them unbuffered (1,429 ps at u_monitor_3/heartbeat_tick in
+# top-26). The cells' own 320 ps limit is set on the whole design.
+set_max_transition 320 [current_design]
+
 # CLOCK ARRIVAL
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

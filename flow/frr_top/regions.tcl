@@ -98,7 +98,7 @@ if {$centre_box ne $spine_box} {
   # The spine's rows are divided. The twelve rows next to the monitors
   # take each monitor's configuration port at its north pins, the twelve next
   # to the remap engine take its port at its south pins, and the registers
-  # take the rows between. A port far from its pins drove 120 um of wire from
+  # and the read return stage take the rows between. A port far from its pins drove 120 um of wire from
   # an INVx1 and broke the slew limit.
   lassign $spine_box spine_x1 spine_y1 spine_x2 spine_y2
   set port_rows [expr {12 * 270}]
@@ -115,7 +115,8 @@ if {$centre_box ne $spine_box} {
     [list [expr {$middle - $port_width / 2}] [expr {$spine_y2 - $port_rows}] [expr {$middle + $port_width / 2}] $spine_y2] \
     {u_remap_config_port.*}]
   lappend held {*}[hold_in_region registers \
-    [list $spine_x1 [expr {$spine_y1 + $port_rows}] $spine_x2 [expr {$spine_y2 - $port_rows}]] {u_registers.*}]
+    [list $spine_x1 [expr {$spine_y1 + $port_rows}] $spine_x2 [expr {$spine_y2 - $port_rows}]] \
+    {u_registers.* return_valid* return_data*}]
 } else {
   lappend west_group u_registers.*
 }
