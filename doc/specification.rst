@@ -532,11 +532,13 @@ Each partition builds its own tree from its pin. Its SRAM clock pins are kept
 off the tree builder's macro tree and each is clocked by a buffer of its own,
 fed at the level of the nearest ungated register leaf. The top's tree
 builder balances the top's registers against the partitions' clock pins plus
-the insertion delay that their views give. The routed wires of the top's
-tree are slower than that estimate, so after the first global route each
-partition clock pin gets a chain of clock buffers that brings the
-partition's earliest registers (the view's ``min_clock_tree_path``) to the
-mean clock arrival of the top's registers. Clock gates are ICG cells behind a
+the insertion delay that their views give. The routed wires do not keep
+to that estimate, so after the first global route every delay chain of the
+tree is shortened or lengthened until the sinks below it meet one target,
+and each partition clock pin then gets a chain of clock buffers up to it.
+A partition's sink time is its pin plus the view's
+``min_clock_tree_path``, the latency of its earliest registers, and the
+target is the latest partition's sink time. Clock gates are ICG cells behind a
 wrapper with SE on ``scan_en``. Flat timing across the levels is the judge.
 
 Power

@@ -285,13 +285,13 @@ reached. Record: clock tree and global route of the partitions.
      - 8,682 / 3,824
      - not routed
    * - monitor-18
-     - global route, loss latch picked over two cycles (record: loss compare of the monitor)
-     - -47.9
-     - -2,145.7
-     - -11.7
+     - final and GDS, loss latch picked over two cycles; whole sign-off run (record: loss compare of the monitor)
+     - -94.2
+     - -8,090
+     - -8.3
      - 0
-     - 8,682 / 3,890
-     - not routed
+     - 8,712 / 3,890
+     - 2
 
 Stage by stage, on the way to those finals:
 

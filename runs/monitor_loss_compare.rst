@@ -370,5 +370,54 @@ The row pick reads -43.6 ps, with a hold buffer of 154 ps on the held path's
 compare that the latch flops share, and the worst paths are now the
 heartbeat age clear from ``e3_path`` into the age counters of row 0
 (-47.9 ps, launch 282.4 ps against capture 265.0 ps). TNS went up, almost
-all of it on those age counters. Whether the select holds on extracted
-wires needs ``monitor-18``'s detailed route, which has not run.
+all of it on those age counters.
+
+Route and sign-off of ``monitor-18``
+------------------------------------
+
+The detailed route took 3,548 s on 8 threads and left 2 violations, and the
+final stage 101 s. ``signoff run signoff/plane_monitor.toml --record`` in
+this checkout took 669 s::
+
+  OPEN  slack        setup/func/SS -0.094196 ns, e3_path[6] to u_heartbeat.g_row[0].g_path[30].age[1] (234 endpoints); hold/func/FF -0.008327 ns (3 endpoints)
+  OPEN  electrical   slew/func/SS 58 pins over; worst _39120_/A2 0.4224 ns, place2916/A 0.4224 ns
+  FAIL  clocks       port_skew/func/SS/clk 0.047858 ns (at most 0.042); slew/func/TT 72.632 ps (at most 60), 12 of 3660 pins
+  OPEN  routing      rules/Metal_Spacing/M4 and rules/Short/M4 at g_pair[1].u_counter.u_regfile (35.5, 22.9 to 26.7 um)
+  FAIL  lvs          nothing fails under the pending row plane_monitor:lvs
+  OPEN  ir           drop/VDD did not run: ['M5', 86.22, 34.538] lies on no wire of VDD
+  PASS  lock, drc, macros, equiv, rtl, gatesim, bench, coverage, mutants, power, crossings and the rest
+
+LVS passes, so its row is removed. The clock check fails again, so it has a
+row of its own. The VDD point off the straps came from top-26's via stacks;
+the table now comes from top-27's grid, which puts that stack at the strap's
+centre (86.508 um), and a run of the ir check alone read 3.20% on VDD and
+2.94% on VSS.
+
+=================== ============ ============ ============ ===========
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)    Slew misses
+=================== ============ ============ ============ ===========
+monitor-16 final    -122.2       (not read)   -7.9 fast    156
+monitor-18 grt      -47.9        -2,145.7     -11.7 fast   3
+monitor-18 final    -94.2        -8,067.8     -13.9 fast   58
+=================== ============ ============ ============ ===========
+
+The two-cycle pick holds better than the single select but does not close:
+the worst pick, from ``u_report.held_path[1]`` into ``row_latch[2]``, reads
+-69.2 ps in the sign-off run against -122.2 ps for the single select. The
+234 failing endpoints are spread over the heartbeat age clears (92), the
+forwarding registers ``e4_window`` and ``e4_counter`` (86), the epoch ages
+(19), the report word, the latch row pick and the ratio. The worst path is
+electrical rather than deep::
+
+  e3_path[6]/QN     (SDFHx1, 9 loads)   slew 251.7   164.1 ps
+  _34777_/Y         (AND2x2)            slew 239.2   153.9 ps
+  _38212_/Y         (AND3x1, 3 loads)   slew 388.2   202.0 ps
+  place2917/Y       (BUFx2, 12 loads)                151.1 ps
+  4 gates into u_heartbeat.g_row[0].g_path[30].age[1]/D            -94.2
+
+The decode's three nets were already over the limit after the global
+route's repair (365 ps) and rose to 422 ps on the last route. With cells
+sized for their loads the same decode would take about half of its 870 ps,
+so the cause is repair against the wires of the last route and not the
+logic's depth. The next step is repair on the extracted wires of the
+routed database (the post-route ECO stage).

@@ -21,7 +21,7 @@ frr_top,sweep_cycles_per_entry,0.125
 frr_top,synth_cells,22749
 frr_top,timed_endpoints,20155
 frr_top,wire_length_um,408231
-plane_monitor,bench_cycles,7524
+plane_monitor,bench_cycles,7528
 plane_monitor,bench_detect_latency,12
 plane_monitor,bench_event_rate,1
 plane_monitor,bench_insert_rate,1
@@ -29,18 +29,18 @@ plane_monitor,bench_lookup_latency,5
 plane_monitor,bench_lookup_rate,1
 plane_monitor,bench_range_depth,1024
 plane_monitor,bench_sweep_cycles,128
-plane_monitor,cell_area_um2,3838.27
-plane_monitor,core_area_um2,8681.75
-plane_monitor,die_area_um2,8893.22
+plane_monitor,cell_area_um2,3890.12
+plane_monitor,core_area_um2,8711.61
+plane_monitor,die_area_um2,8923.54
 plane_monitor,excepted_endpoints,0
 plane_monitor,exceptions,2
-plane_monitor,hold_slack_ns,-0.006435
+plane_monitor,hold_slack_ns,-0.008327
 plane_monitor,period_ns,0.84
-plane_monitor,power_mw,44.7229
-plane_monitor,setup_slack_ns,-0.122165
-plane_monitor,synth_cells,27335
-plane_monitor,timed_endpoints,15382
-plane_monitor,wire_length_um,228468
+plane_monitor,power_mw,44.7223
+plane_monitor,setup_slack_ns,-0.094196
+plane_monitor,synth_cells,27379
+plane_monitor,timed_endpoints,15446
+plane_monitor,wire_length_um,233502
 remap_engine,bench_cycles,7520
 remap_engine,bench_detect_latency,11
 remap_engine,bench_event_rate,1

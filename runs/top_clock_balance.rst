@@ -141,3 +141,60 @@ with three hold buffers and a slow slew into ``u_registers.return_data[21]``
 across the levels. ``top-26`` has had no whole sign-off run, and its DRC has
 not been read, so the via stacks' M6 pads have not yet been judged by the
 deck.
+
+The top's own tree on routed wires
+----------------------------------
+
+Flat timing on ``top-26`` still missed on both sides of the partition pins:
+the remap engine's read data into ``u_decoder.read_word`` (-118.2 ps, launch
+at 899.7 ps against capture at 678.5 ps) and the event and configuration
+inputs into the skid buffers' clock gates and ``u_decoder.config_ready``
+(-152.5 ps and -145.4 ps inside the top). A session on ``top-26``'s final
+database read the clock arrival of every top register at the slow corner:
+714 to 973 ps, mean 802 ps, with the groups' means from 735 ps (skid
+buffers) to 849 ps (configuration registers).
+
+Every top register sat behind 10 to 21 of the tree builder's delay buffers
+(``delaybuf_*``, 154 in all, about 21 ps each). The 1,479 ungated registers
+hang below one chain of 18 at the root of their tree (``clk_regs``). The
+gated ones come off the macro tree, which held the partitions and the 115
+clock gates in clusters of up to four, each cluster with a chain of its
+own. The tree builder sized all these chains on its estimate. On the routed
+wires the ungated registers came 54 ps after the gated ones (898 against
+844 ps at the global route), and both 150 to 250 ps after the partitions'
+earliest registers, which the partition pin chains then had to follow.
+
+The clock step after the first global route now corrects every delay
+chain, from the root down, before it sizes the partition pin chains. Each
+chain loses buffers from its end, or gains them at its start, until the
+mean arrival of the sinks below it meets one target. A partition counts as
+a sink at its pin's arrival plus the view's ``min_clock_tree_path``. The
+target is the latest partition's earliest register, so no partition is
+held back and the insertion delay falls where the tree builder overshot.
+
+On ``top-26``'s clock tree database (a session of its own, the first
+route, the new step and the second route; not routed further):
+
+=========================== ============ ============
+Sinks, slow corner          Before (ps)  After (ps)
+=========================== ============ ============
+gated top registers, mean   844.0        718.1
+ungated top registers, mean 897.8        703.0
+partition earliest regs     593 to 704   701 to 727
+target                                   704.1
+=========================== ============ ============
+
+The chains lost 42 buffers and gained one, and the partition pins took 22
+(7, 6, 3, 3 and 3 for ``u_monitor_0`` to ``u_monitor_3`` and ``u_remap``).
+Top-level insertion delay fell by about 150 ps, which is 15 ps less on-chip
+variation on every path between the levels.
+
+Two more changes go with it into ``top-27``. The top's SDC sets the cells'
+320 ps transition limit on the whole design, since the views give the
+partition pins no limit and the top-level report could not see the tick
+nets into the far monitors (1,429 ps at ``u_monitor_3/heartbeat_tick`` in
+flat timing). With it, the top's report on ``top-26`` lists 21 more pins,
+all partition inputs. And the merged read return is registered in the
+middle of the spine (the RTL change of this step), so that read data no
+longer crosses the die in one cycle.
+

@@ -81,13 +81,13 @@ reason = "scan flops are swapped in and stitched by placement during layout, so 
 
 # The partition is fed only where the top's M8 straps drop their via stacks
 # onto its M5 straps. flow/scripts/power_sources.py writes this table from
-# the top's grid (3_pdn_stacks.txt of run top-26, instance u_monitor_0).
+# the top's grid (3_pdn_stacks.txt of run top-27, instance u_monitor_0).
 [power]
 sources.VDD = [
   ["M5", 2.5, 14.89], ["M5", 12.5, 14.89], ["M5", 22.5, 14.89], ["M5", 32.5, 14.89], ["M5", 42.5, 14.89], ["M5", 52.5, 14.89],
   ["M5", 62.5, 14.89], ["M5", 72.5, 14.89], ["M5", 82.5, 14.89], ["M5", 92.5, 14.89], ["M5", 102.5, 14.89], ["M5", 112.5, 14.89],
   ["M5", 122.5, 14.89], ["M5", 2.5, 34.538], ["M5", 12.5, 34.538], ["M5", 22.5, 34.538], ["M5", 32.5, 34.538], ["M5", 38.94, 34.538],
-  ["M5", 42.5, 34.538], ["M5", 52.5, 34.538], ["M5", 62.5, 34.538], ["M5", 72.5, 34.538], ["M5", 82.5, 34.538], ["M5", 86.22, 34.538],
+  ["M5", 42.5, 34.538], ["M5", 52.5, 34.538], ["M5", 62.5, 34.538], ["M5", 72.5, 34.538], ["M5", 82.5, 34.538], ["M5", 86.508, 34.538],
   ["M5", 92.5, 34.538], ["M5", 102.5, 34.538], ["M5", 112.5, 34.538], ["M5", 122.5, 34.538], ["M5", 2.5, 54.186], ["M5", 12.5, 54.186],
   ["M5", 22.5, 54.186], ["M5", 32.5, 54.186], ["M5", 42.5, 54.186], ["M5", 52.5, 54.186], ["M5", 62.5, 54.186], ["M5", 72.5, 54.186],
   ["M5", 82.5, 54.186], ["M5", 92.5, 54.186], ["M5", 102.5, 54.186], ["M5", 112.5, 54.186], ["M5", 122.5, 54.186],

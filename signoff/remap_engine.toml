@@ -87,7 +87,7 @@ reason = "scan flops are swapped in and stitched by placement during layout, so 
 
 # The partition is fed only where the top's M8 straps drop their via stacks
 # onto its M5 straps. flow/scripts/power_sources.py writes this table from
-# the top's grid (3_pdn_stacks.txt of run top-26, instance u_remap).
+# the top's grid (3_pdn_stacks.txt of run top-27, instance u_remap).
 [power]
 sources.VDD = [
   ["M5", 2.5, 12.986], ["M5", 12.5, 12.986], ["M5", 22.5, 12.986], ["M5", 32.5, 12.986], ["M5", 42.5, 12.986], ["M5", 52.5, 12.986],
