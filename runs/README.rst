@@ -237,7 +237,7 @@ reached. Record: clock tree and global route of the partitions.
      - 21,596 / 6,577
      - 0
    * - remap-11
-     - final and GDS, a clock buffer for each SRAM and a buffer on each shared SRAM input; not in the top and no sign-off run (record: clock tree and global route of the partitions)
+     - final and GDS, a clock buffer for each SRAM and a buffer on each shared SRAM input; whole sign-off run, in top-27 (record: clock tree and global route of the partitions)
      - -36.4
      - -219.2
      - -22.2

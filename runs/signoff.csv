@@ -41,23 +41,23 @@ plane_monitor,setup_slack_ns,-0.094196
 plane_monitor,synth_cells,27379
 plane_monitor,timed_endpoints,15446
 plane_monitor,wire_length_um,233502
-remap_engine,bench_cycles,7520
-remap_engine,bench_detect_latency,11
+remap_engine,bench_cycles,7528
+remap_engine,bench_detect_latency,12
 remap_engine,bench_event_rate,1
 remap_engine,bench_insert_rate,1
 remap_engine,bench_lookup_latency,5
 remap_engine,bench_lookup_rate,1
 remap_engine,bench_range_depth,1024
 remap_engine,bench_sweep_cycles,128
-remap_engine,cell_area_um2,6577.4
+remap_engine,cell_area_um2,6541.33
 remap_engine,core_area_um2,21596.1
 remap_engine,die_area_um2,22009.4
 remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
-remap_engine,hold_slack_ns,-0.019847
+remap_engine,hold_slack_ns,-0.021572
 remap_engine,period_ns,0.84
-remap_engine,power_mw,70.6757
-remap_engine,setup_slack_ns,-0.037783
+remap_engine,power_mw,70.7012
+remap_engine,setup_slack_ns,-0.036368
 remap_engine,synth_cells,44658
 remap_engine,timed_endpoints,27156
-remap_engine,wire_length_um,329725
+remap_engine,wire_length_um,329248
