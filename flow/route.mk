@@ -23,8 +23,8 @@ detail_route:
 	  $(call openroad_stage,8_detail_route,7_global_route,detail_route))
 
 # The ECO repairs timing on the extracted wires of the routed database and
-# routes again only the nets that it changed. The final stage does not take
-# it yet.
+# routes every signal net again from its guide. The final stage does not
+# take it yet.
 eco:
 	$(call run_stage,8_eco,8_detail_route,$(SCRIPTS)/eco.tcl $(ROUTE_INPUTS),\
 	  $(call openroad_stage,8_eco,8_detail_route,eco))

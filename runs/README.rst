@@ -292,6 +292,14 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 8,712 / 3,890
      - 2
+   * - monitor-18 ECO
+     - post-route ECO on monitor-18's routed database and its final stage, in a build folder of its own; no sign-off run (record: post-route ECO trial)
+     - -68.2
+     - -1,079.8
+     - -18.8
+     - 0
+     - 8,712 / 3,898
+     - 5
 
 Stage by stage, on the way to those finals:
 
