@@ -57,9 +57,10 @@ include flow/top.mk
 # step, and SIGNOFF OPEN and PARTIAL count as passed, because open items are
 # carried in signoff/pending. Mutants run with the testbench at every level
 # since it passes, and CI_MUTANTS= leaves them out of a quick local run.
+# Coverage runs from the RTL freeze on.
 CI_LEVELS := plane_monitor remap_engine frr_top
 CI_MUTANTS ?= ,mutants
-CI_CHECKS := lock,design,bench$(CI_MUTANTS)
+CI_CHECKS := lock,design,bench,coverage$(CI_MUTANTS)
 CI_JOBS ?= 4
 export CI_RESULTS := $(BUILD)/ci
 

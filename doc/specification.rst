@@ -20,6 +20,10 @@ plane monitor partition      ``plane_monitor``  ``u_monitor_0`` to ``u_monitor_3
 remap engine partition       ``remap_engine``   ``u_remap``                            8 fakeram_256x64
 ============================ ================== ====================================== ===========================
 
+The RTL is frozen at commit ebbb1d8. From there on a change under ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit, and CI runs coverage with the bench.
+
 We use edge numbers as in the interface document: a request accepted at edge
 *t*, and *t+n* for the *n*-th edge after it. A register "at *t+n*" is loaded
 at that edge.
