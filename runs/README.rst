@@ -554,6 +554,14 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 85,960 / 4,619 (global route)
      - 2,953 router violations
+   * - top-27
+     - final and GDS on the final views of ``monitor-18`` and ``remap-11``, read return stage, design-wide transition limit, every delay chain of the tree corrected after the first route; flat timing, no sign-off run (records: balancing the top's clock against the partitions, flat timing across the levels)
+     - -235.6 (final)
+     - -9,836.3 (final)
+     - -85.4 fast, -56.9 slow (final)
+     - 0
+     - 85,960 / 4,624 (final)
+     - 2,982 router violations
 
 ``top-25`` is the top whose whole sign-off run is recorded, and its placed stage is
 pictured in ``frr_top_place.png``. ``top-22`` met the placement target of

@@ -106,3 +106,46 @@ registers had given them. The worst setup path is inside the top, the same
 one as at its final stage (hold buffers and a slew on
 ``u_registers.epoch_period[21]``). The paths through the partitions' pins at
 -76 to -118 ps have not been read one by one yet.
+
+Run on ``top-27``
+-----------------
+
+``make -j2 flat-timing`` on ``top-27``'s final netlist and SPEF, with
+``monitor-18`` in all four monitor instances and ``remap-11`` (295 to 382 s a
+session, 2.9 GB). ``top-27`` has the read return stage, the design-wide
+transition limit and the clock step that corrects every delay chain of the
+tree (record: balancing the top's clock against the partitions). Its final
+stage read -235.6 ps of setup and -85.4 ps of hold on the views.
+
+============= ============ ============ ============ ============
+Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
+============= ============ ============ ============ ============
+slow, func    -235.6       -65,478.3    -45.9        -102.1
+slow, shift   +3,996.2     0.0          -37.8        -191.1
+fast, func    +25.8        0.0          -37.6        -1,428.4
+fast, shift   +4,187.1     0.0          -59.7        -1,431.0
+============= ============ ============ ============ ============
+
+Worst slack of the paths through each partition's pins (slow, func):
+
+============ ============ ============ ============ ============
+Instance     top-26 setup top-27 setup top-26 hold  top-27 hold
+============ ============ ============ ============ ============
+u_monitor_0  -110.3       -22.1        +54.9        -5.7
+u_monitor_1  +8.9         +58.9        +3.8         +36.8
+u_monitor_2  -76.2        +35.7        +52.7        +41.4
+u_monitor_3  -108.3       +7.0         +20.7        +33.7
+u_remap      -118.2       -82.9        0.0          -2.5
+============ ============ ============ ============ ============
+
+The paths through the partitions' pins gained 35 to 115 ps of setup, and
+three monitors now meet setup across the boundary. The read data path into
+the decoder is gone from the list, since the return is registered in the
+spine. The worst boundary path now runs from ``lookup_data`` into the remap
+engine's L0 registers, and carries three delay cells (358 ps): two at the
+top from its clock stage and one inside the engine. The worst setup path of
+all is inside the top, the same as at its final stage. Hold got worse:
+-45.9 ps at the slow corner against -6.0 ps (from a skid buffer's
+``out_valid`` into the monitor 0 configuration port, inside the top), and
+-59.7 ps in shift at the fast corner, from ``response_ready`` into the remap
+engine's response queue.

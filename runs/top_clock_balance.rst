@@ -198,3 +198,54 @@ all partition inputs. And the merged read return is registered in the
 middle of the spine (the RTL change of this step), so that read data no
 longer crosses the die in one cycle.
 
+
+Run ``top-27``
+--------------
+
+``top-27`` is the top on ``monitor-18``'s and ``remap-11``'s final views, with
+the read return stage, the design-wide transition limit and the chain
+correction, built from synthesis. The tree builder made longer chains than
+on ``top-26`` (the ungated registers at 972 ps on the first route), and the
+step read::
+
+  CLOCK target 778.2 ps, one clock buffer 23.7 ps
+  CLOCK chain delaybuf_204_clk of 22 buffers, 1512 sinks at 972.3 ps, -8 buffers
+  CLOCK chain delaybuf_198_clk of 6 buffers, 2225 sinks at 962.0 ps, -6 buffers
+  CLOCK u_monitor_0 earliest register at 579.5 ps after the chains, 8 buffers
+  CLOCK u_remap earliest register at 719.0 ps after the chains, 3 buffers
+
+The 28 chains lost 57 buffers and gained 2, and the pins took 26.
+
+=================== ============ ============ ==================
+Run, stage          Setup (ps)   TNS (ps)     Hold (ps)
+=================== ============ ============ ==================
+top-26 grt          -299.6       -27,938.1    -53.1 fast
+top-27 cts          -147.6       -24,876.2    -54.2 fast
+top-27 grt          -268.5       -13,627.7    -90.3 fast
+top-26 final        -226.4       -37,742.1    -30.1 fast, -8.4 slow
+top-27 final        -235.6       -9,836.3     -85.4 fast, -56.9 slow
+=================== ============ ============ ==================
+
+The global route took 3,294 s and the detailed route's two rounds 2,919 s
+(2,982 violations). TNS fell to a quarter of ``top-26``'s, and flat timing
+across the pins improved by 35 to 115 ps (record: flat timing across the
+levels), but the worst slack did not move and hold got worse. The worst
+paths are now inside the configuration registers:
+
+* ``u_decoder.op_register[0]`` into ``u_registers.return_data`` (-235.6 ps),
+  the register read select, where an AND2x2 drives 49 fF at a 397 ps slew
+  after the last route;
+* ``u_registers.epoch_period[0]`` into ``epoch_last`` (-191.3 ps), with two
+  delay cells of 148 and 188 ps in the middle of the path.
+
+The delay cells come from the clock stage. Its hold repair ran against the
+tree builder's balance, in which the partitions' port registers were
+clocked 150 to 250 ps before the top's, and it found 3,968 failing hold
+endpoints. The netlist of ``top-27`` holds 4,733 HB4xp67 cells. The
+corrected tree no longer needs most of them, and the global route's own
+hold repair, which runs after the correction, left them in place.
+
+``top-28`` therefore takes ``top-27``'s clock tree database through the
+global route again, with the step also removing every hold buffer of the
+clock stage (each ``holdN`` cell whose output drives no port) before the
+second route, so that hold is repaired once, on the corrected tree.
