@@ -39,6 +39,20 @@ proc output_iterm {inst} {
   return "NULL"
 }
 
+# Takes a buffer out: its loads join its input net.
+proc remove_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[output_iterm $buffer] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 # Sinks below a clock net, through clock buffers and clock gates. A sink is
 # a register's clock pin or a partition's clock pin.
 proc clock_sinks {net} {
@@ -157,18 +171,8 @@ foreach entry $chains {
 
   # The last buffers of a chain go, and their loads join the net before them.
   for {set index 0} {$index > $count} {incr index -1} {
-    set last [lindex $members end]
+    remove_buffer [lindex $members end]
     set members [lrange $members 0 end-1]
-    set input_net [[$last findITerm A] getNet]
-    set output_net [[output_iterm $last] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $last} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $output_net
   }
 
   # New buffers go in front of the chain's first one.
@@ -228,19 +232,10 @@ foreach inst [$block getInsts] {
   if {$input_pin eq "NULL" || $output_pin eq "NULL"} {
     continue
   }
-  set input_net [$input_pin getNet]
-  set output_net [$output_pin getNet]
-  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+  if {[$input_pin getNet] eq "NULL" || [$output_pin getNet] eq "NULL" || [llength [[$output_pin getNet] getBTerms]] > 0} {
     continue
   }
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  remove_buffer $inst
   incr removed
 }
 puts "CLOCK $removed hold buffers of the clock stage removed"
