@@ -245,7 +245,28 @@ endpoints. The netlist of ``top-27`` holds 4,733 HB4xp67 cells. The
 corrected tree no longer needs most of them, and the global route's own
 hold repair, which runs after the correction, left them in place.
 
-``top-28`` therefore takes ``top-27``'s clock tree database through the
-global route again, with the step also removing every hold buffer of the
-clock stage (each ``holdN`` cell whose output drives no port) before the
-second route, so that hold is repaired once, on the corrected tree.
+Trial: the clock stage's hold buffers taken out (``top-28``)
+------------------------------------------------------------
+
+``top-28`` took ``top-27``'s clock tree database through the global route
+again, with the clock step also removing every hold buffer of the clock
+stage (each ``holdN`` cell whose output drives no port) before the second
+route, so that hold would be repaired once, on the corrected tree. The step
+read::
+
+  CLOCK 3960 hold buffers of the clock stage removed
+
+and the global route's hold repair then found::
+
+  [INFO RSZ-0046] Found 3531 endpoints with hold violations.
+  0 |  0 |  0 |  0 | +0.0% | -222.099 | -86874.469 | gen_plane[3].u_skid.out_valid$_SDFFE_PN0P_/SI
+
+So most of those buffers answer real hold needs on the corrected tree too,
+the worst on scan paths into the skid buffers' SI pins, and not only the
+tree builder's estimate. The repair was still in its first round after 40
+minutes and the run was stopped with the session, so the trial was not
+judged, and the removal was taken out of the clock step again. What the
+delay cells cost the top's setup paths stays open; the next thing to read
+is where the hold repair puts them, since a cell on a shared net delays the
+setup path too (the same pattern as the monitor's held path, record: post-
+route ECO trial).

@@ -214,32 +214,6 @@ foreach inst $partitions {
   }
 }
 
-# HOLD BUFFERS OF THE CLOCK STAGE
-# The clock stage repairs hold against the tree builder's own balance, which
-# clocked the partitions' port registers 150 to 250 ps before the top's
-# registers. On top-27 that left 4,733 delay cells, many of them on setup
-# paths inside the top (two of them, 336 ps, between u_registers.epoch_period
-# and epoch_last). Once the chains above have balanced the tree they go, and
-# hold is repaired again after the second route. A buffer that drives a port
-# stays.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
-    continue
-  }
-  set input_pin [$inst findITerm A]
-  set output_pin [output_iterm $inst]
-  if {$input_pin eq "NULL" || $output_pin eq "NULL"} {
-    continue
-  }
-  if {[$input_pin getNet] eq "NULL" || [$output_pin getNet] eq "NULL" || [llength [[$output_pin getNet] getBTerms]] > 0} {
-    continue
-  }
-  remove_buffer $inst
-  incr removed
-}
-puts "CLOCK $removed hold buffers of the clock stage removed"
-
 # The whole design is routed again, so that repair reads routed parasitics
 # for every net. Repair on the first route stopped with EST-0104 on the new
 # nets, and so did an incremental route of them (top-26).
