@@ -264,7 +264,7 @@ and the global route's hold repair then found::
 So most of those buffers answer real hold needs on the corrected tree too,
 the worst on scan paths into the skid buffers' SI pins, and not only the
 tree builder's estimate. The repair was still in its first round after 40
-minutes and the run was stopped with the session, so the trial was not
+minutes, and the run was stopped there, so the trial was not
 judged, and the removal was taken out of the clock step again. What the
 delay cells cost the top's setup paths stays open; the next thing to read
 is where the hold repair puts them, since a cell on a shared net delays the
