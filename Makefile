@@ -13,7 +13,7 @@ all: $(addsuffix -place,$(LEVELS))
 # STAGES BY LEVEL
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global_place $(1)-place $(1)-check
-.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-touch $(1)-final
 $(1)-synth:
 	$(STAGE_MAKE) LEVEL=$(1) synth
 $(1)-floorplan: $(1)-synth
@@ -36,7 +36,9 @@ $(1)-detail_route: $(1)-global_route
 	$(ROUTE_MAKE) LEVEL=$(1) detail_route
 $(1)-eco: $(1)-detail_route
 	$(ROUTE_MAKE) LEVEL=$(1) eco
-$(1)-final: $(1)-eco
+$(1)-touch: $(1)-eco
+	$(ROUTE_MAKE) LEVEL=$(1) touch
+$(1)-final: $(1)-touch
 	$(ROUTE_MAKE) LEVEL=$(1) final
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

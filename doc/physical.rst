@@ -48,14 +48,18 @@ database, so a stage runs again only when the content of an input changes.
        BUFx12, leaf clusters of 16 sinks within 25 um), a tree buffer for each
        SRAM beside an ungated register leaf, SDC read again on the propagated
        tree, root stages up to the insertion-delay target where the level has
-       one, design, setup and hold repair
+       one, design, setup and hold repair; in the partitions a sink more
+       than 32 um from its tree buffer gets a leaf buffer of its own
+       (``leaf_repair.tcl``)
    * - global_route
      - ``global_route.tcl``
      - Global route (clock nets on M4 and M5), registers over the clock
        slew limit and port registers more than 20 ps from the mean of all
        registers at either corner moved to nearby leaves of their own branch
        (at most 16 sinks a leaf) and every net routed again, repair on
-       routed wires, then a second whole route, antenna check
+       routed wires, then a second whole route, antenna check; the remap
+       engine repairs design on the placement estimate and routes every
+       net before its timing repair
    * - detail_route
      - ``detail_route.tcl``
      - Detailed route at a fixed seed (10 rounds in the remap engine, 32 in
@@ -65,7 +69,13 @@ database, so a stage runs again only when the content of an input changes.
      - Repair on extracted wires, delay cells at the D pins of input port
        registers that hold repair leaves short, legalization of new and
        resized cells only, every signal net routed again from its guide (20
-       rounds in the engine); the final stage takes its database
+       rounds in the engine)
+   * - touch
+     - ``eco_touch.tcl``
+     - Threshold-voltage swaps alone on the ECO's extracted wires: cells on
+       setup paths under the margin to SL, cells on input-port hold paths
+       to R; no cell moves and no wire changes; the partitions' final stage
+       takes its database
    * - final
      - ``final.tcl``
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the

@@ -13,10 +13,10 @@ endif
 ROUTE_INPUTS := flow/route_settings.mk $(LEVEL_ROUTE_SETTINGS) $(SCRIPTS)/open_corners.tcl $(SCRIPTS)/stage_report.tcl \
   $(SCRIPTS)/clock_figures.tcl
 
-.PHONY: cts global_route detail_route eco final
+.PHONY: cts global_route detail_route eco touch final
 
 cts:
-	$(call run_stage,6_cts,5_place,$(SCRIPTS)/cts.tcl $(SCRIPTS)/pin_buffers.tcl $(FRR_CLOCK_TRUNK_TCL) $(ROUTE_INPUTS),\
+	$(call run_stage,6_cts,5_place,$(SCRIPTS)/cts.tcl $(SCRIPTS)/pin_buffers.tcl $(SCRIPTS)/leaf_repair.tcl $(FRR_CLOCK_TRUNK_TCL) $(ROUTE_INPUTS),\
 	  $(call openroad_stage,6_cts,5_place,cts))
 
 global_route:
@@ -28,13 +28,20 @@ detail_route:
 	  $(call openroad_stage,8_detail_route,7_global_route,detail_route))
 
 # The ECO repairs timing on the extracted wires of the routed database and
-# routes every signal net again from its guide. The partitions' final stage
-# takes its database, and the top's takes the detailed route's.
-FRR_FINAL_SOURCE ?= $(if $(filter frr_top,$(LEVEL)),8_detail_route,8_eco)
+# routes every signal net again from its guide. The touch stage then mends
+# the endpoints still short on the ECO's wires and routes only the nets that
+# it changes. The partitions' final stage takes its database, and the top's
+# takes the detailed route's.
+FRR_FINAL_SOURCE ?= $(if $(filter frr_top,$(LEVEL)),8_detail_route,8_touch)
 
 eco:
 	$(call run_stage,8_eco,8_detail_route,$(SCRIPTS)/eco.tcl $(ROUTE_INPUTS),\
 	  $(call openroad_stage,8_eco,8_detail_route,eco))
+
+touch:
+	$(call run_stage,8_touch,8_eco,$(SCRIPTS)/eco_touch.tcl $(SCRIPTS)/eco_touch_extract.tcl $(ROUTE_INPUTS),\
+	  FRR_INPUT_DB=$(OUT)/8_eco.odb openroad -no_init -exit $(SCRIPTS)/eco_touch_extract.tcl > $(OUT)/8_touch_extract.log 2>&1 && \
+	  $(call openroad_stage,8_touch,8_eco,eco_touch))
 
 # The final stage also streams the layout, by the platform's own merge of the
 # cells' GDS into the routed DEF.

@@ -34,10 +34,10 @@ plane_monitor,core_area_um2,8709.6
 plane_monitor,die_area_um2,8928.94
 plane_monitor,excepted_endpoints,0
 plane_monitor,exceptions,2
-plane_monitor,hold_slack_ns,-0.006134
+plane_monitor,hold_slack_ns,-0.004016
 plane_monitor,period_ns,0.84
-plane_monitor,power_mw,44.4065
-plane_monitor,setup_slack_ns,-0.0003
+plane_monitor,power_mw,44.4078
+plane_monitor,setup_slack_ns,0.003187
 plane_monitor,synth_cells,27379
 plane_monitor,timed_endpoints,15446
 plane_monitor,wire_length_um,191029

@@ -1,0 +1,123 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/open_corners.tcl
+
+# LAST VIOLATIONS ON THE ROUTED DATABASE, BY THRESHOLD VOLTAGE
+# The ECO stage before this one routes every signal net again, and from one
+# such route to the next the monitor's worst endpoints moved by up to 8 ps
+# (monitor-20 and monitor-21, on the same detailed route). Routing only the
+# nets that a repair changes, with every other wire kept, stopped the
+# detailed router with checkConnectivity errors on unchanged nets and a
+# segmentation fault (monitor-20, first form of this stage). This stage
+# therefore changes only the threshold voltage of cells: the platform's
+# R, L and SL views of a cell differ only in their implant layers, so each
+# wire stays as it is and nothing is placed or routed again.
+
+# EXTRACTED WIRES
+# Extraction drops the router's patches from the database, and a first run
+# of this stage that extracted in its own session wrote its database without
+# them (8,293 Min_Area markers on M2 and 2,922 corner spacing markers on M3
+# in the sign-off's routing check). eco_touch_extract.tcl extracts in a
+# session of its own, and this one reads its SPEF.
+read_spef -corner slow $out_dir/8_touch_routed.spef
+read_spef -corner fast $out_dir/8_touch_routed.spef
+set stage 8_touch_routed
+source [file dirname [info script]]/stage_report.tcl
+
+set setup_target $::env(FRR_SETUP_MARGIN)
+set hold_target $::env(FRR_HOLD_MARGIN)
+
+# The view of the same cell at another threshold voltage, or "" if the
+# platform has none.
+proc vt_master {inst suffix} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base$suffix]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+proc vt_of {inst} {
+  regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> vt
+  return $vt
+}
+proc swap_to {inst master} {
+  set old [$inst getMaster]
+  replace_cell [$inst getName] [$master getName]
+  return $old
+}
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc worst_hold {inst} {
+  set worst inf
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+
+# One pass of swaps to the view vt over the cells of each path, in path
+# order, until the endpoint meets its target (done); a swap that breaks the
+# other check (keep) is taken back.
+proc swap_pass {entries vt done keep} {
+  set count 0
+  foreach entry $entries {
+    lassign $entry endpoint cells
+    foreach inst $cells {
+      if {[apply $done $endpoint]} {
+        break
+      }
+      if {[vt_of $inst] eq $vt || [vt_master $inst $vt] eq ""} {
+        continue
+      }
+      set old [swap_to $inst [vt_master $inst $vt]]
+      if {[apply $keep $endpoint $inst]} {
+        incr count
+      } else {
+        replace_cell [$inst getName] [$old getName]
+      }
+    }
+  }
+  return $count
+}
+
+# SETUP
+# Each cell on a path under the margin goes to SL, the fastest view, unless
+# that takes the hold through it under the hold margin. Paths go stale with
+# the first edit, so their endpoints and cells are taken first.
+set setup_paths {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_target] {
+  lappend setup_paths [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+}
+set faster [swap_pass $setup_paths SL \
+  {{endpoint} {expr {[get_property [get_pins $endpoint] slack_max] >= $::setup_target}}} \
+  {{endpoint inst} {expr {[worst_hold $inst] >= $::hold_target}}}]
+
+# HOLD AT INPUT PORTS
+# Each cell between an input port and its first register that is short of
+# hold at the fast corner goes to R, the slowest view, while the register's
+# setup at the slow corner keeps the margin.
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max $hold_target] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[llength [get_ports -quiet $start]] > 0} {
+    lappend hold_paths [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+  }
+}
+set slower [swap_pass $hold_paths R \
+  {{endpoint} {expr {[get_property [get_pins $endpoint] slack_min] >= $::hold_target}}} \
+  {{endpoint inst} {expr {[get_property [get_pins $endpoint] slack_max] >= $::setup_target}}}]
+puts "TOUCH $faster cells to SL on setup paths, $slower cells to R on input port hold paths"
+
+write_db $::env(FRR_OUTPUT_DB)
