@@ -38,6 +38,9 @@ export FRR_FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 ifneq ($(LEVEL),frr_top)
 export FRR_CLUSTER_SIZE ?= 16
 export FRR_CLUSTER_DIAMETER ?= 25
+# A clock sink further than this (Manhattan, um) from its tree buffer gets a
+# leaf of its own (leaf_repair.tcl). monitor-20's tree has no such sink.
+export FRR_LEAF_REACH ?= 32
 endif
 
 # After the first global route a partition moves sinks between leaves of

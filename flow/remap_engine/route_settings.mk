@@ -9,8 +9,10 @@ export FRR_MACRO_CLUSTER_DIAMETER = 20
 # GLOBAL ROUTE
 # The incremental route after repair stopped at GRT-0232 on remap-8 and again
 # on remap-13, so the engine routes every net again after repair, as the
-# monitor does.
-export FRR_GRT_REPAIR = reroute
+# monitor does. Its repair reads the placement estimate, since on the first
+# route's wires design repair stopped remap-15 with GRT-0183 (a heap
+# underflow in the router's 3D maze on a net that repair had made).
+export FRR_GRT_REPAIR = placement
 
 # DETAILED ROUTE
 # remap-10's detailed route took 6,240 s on 8 threads, most of it in rounds

@@ -142,6 +142,9 @@ if {[info exists ::env(FRR_CLOCK_TRUNK_TCL)]} {
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cluster_args \
     -root_buf $::env(FRR_CLOCK_BUFFER) -buf_list $::env(FRR_CLOCK_BUFFER)
 }
+if {[info exists ::env(FRR_LEAF_REACH)] && $::env(FRR_LEAF_REACH) ne ""} {
+  source [file dirname [info script]]/leaf_repair.tcl
+}
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # A leaf is ungated when the walk from it back through the tree's buffers

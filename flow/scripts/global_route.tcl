@@ -58,7 +58,34 @@ if {[info exists ::env(FRR_CLOCK_LATENCY_TCL)]} {
 # usage 65535, the largest 16-bit value). The monitor and the top therefore
 # repair on the first route's wires and then route every net again.
 set overflow [file exists $out_dir/7_congestion.rpt]
-if {$::env(FRR_GRT_REPAIR) eq "reroute"} {
+# With "placement" design repair reads the placement estimate: on the route's
+# wires the remap engine's design repair re-routes each net that it buffers,
+# and on remap-15 that stopped the stage with GRT-0183 (heap underflow in the
+# router's 3D maze, on a net that repair had made). Repairing timing on the
+# estimate as well left -307 ps after the route (remap-15, second attempt),
+# with register outputs driving 28 fF of routed wire unbuffered, so every net
+# is routed after design repair and timing is repaired on those wires. Should
+# the router stop in that repair as well, the stage says so and goes on to
+# the whole route that follows.
+if {$::env(FRR_GRT_REPAIR) eq "placement"} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement -max_displacement $displacement
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  if {[catch {
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
+    unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+    repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+  } message]} {
+    puts "GRT timing repair on the route's wires stopped: $message"
+  }
+  set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  detailed_placement -max_displacement $displacement
+  file delete -force $out_dir/7_congestion_timing.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion_timing.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+} elseif {$::env(FRR_GRT_REPAIR) eq "reroute"} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
