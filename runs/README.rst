@@ -366,6 +366,30 @@ reached. Record: clock tree and global route of the partitions.
      - 0
      - 21,599 / 6,669
      - 190 after 10 rounds
+   * - monitor-21
+     - ECO again on ``monitor-20``'s detailed route with the cost of each delay cell measured (42 cells), and its final; no sign-off run, databases of ``monitor-20`` put back (record: the monitor's last violations)
+     - -8.1 (final)
+     - -8.1
+     - -7.3
+     - 0
+     - 8,710 / 4,033
+     - 0
+   * - monitor-20 touch
+     - threshold-voltage swaps on ``monitor-20``'s ECO database (13 cells to SL, 38 to R), no wire changed, and its final; whole sign-off run, SIGNOFF OPEN on slack alone (record: the monitor's last violations)
+     - +3.2 (final), +3.2 (sign-off)
+     - 0.0
+     - -4.9 (final), -4.0 (sign-off)
+     - 0
+     - 8,710 / 4,033
+     - 0
+   * - remap-15
+     - ``remap-14``'s placement with stray clock sinks on leaves of their own (clock slew 36.2 ps at the clock stage); global route three times: GRT-0183 in design repair, -307.4 ps with repair on the placement estimate, -214.1 ps with design repair on the estimate and timing repair on the route (record: the remap engine's stray clock sinks)
+     - -214.1 (global route)
+     - -118,460.4
+     - -31.1
+     - 14
+     - 21,599 / 6,541
+     - 
 
 Stage by stage, on the way to those finals:
 
