@@ -38,9 +38,13 @@ $(1)-eco: $(1)-detail_route
 	$(ROUTE_MAKE) LEVEL=$(1) eco
 $(1)-touch: $(1)-eco
 	$(ROUTE_MAKE) LEVEL=$(1) touch
-$(1)-final: $(1)-touch
+$(1)-final: $(1)-$(FINAL_AFTER_$(1))
 	$(ROUTE_MAKE) LEVEL=$(1) final
 endef
+# The stage whose database each final takes (FRR_FINAL_SOURCE in the route
+# settings)
+FINAL_AFTER_plane_monitor := touch
+FINAL_AFTER_remap_engine := detail_route
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CONTINUOUS INTEGRATION

@@ -19,12 +19,14 @@ export FRR_MAX_DISPLACEMENT ?= 27 27
 export FRR_GRT_REPAIR ?= $(if $(filter remap_engine,$(LEVEL)),incremental,reroute)
 
 # DETAILED ROUTE
-# Rounds of the detailed router. The top's first pass stops after the first
-# round, with its violations left, so that it reaches a layout and a whole
-# sign-off run; on 8 threads that round alone took about 35 minutes. The
-# monitor stops after 32 rounds: monitor-13 reached 7 violations by then and
-# still had 5 at the 42nd, about an hour later.
-export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),1,$(if $(filter plane_monitor,$(LEVEL)),32,64))
+# Rounds of the detailed router. The top's route at 4:1 (top-31) went from
+# 16,304 violations after its first round to 4,020 and 3,560 after the next
+# two, at about 15 minutes a round on 6 threads, so the top stops after the
+# round numbered 4 and leaves time for a whole sign-off run; violations left
+# stand in the routing check. The monitor stops after 32 rounds: monitor-13
+# reached 7 violations by then and still had 5 at the 42nd, about an hour
+# later.
+export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),4,$(if $(filter plane_monitor,$(LEVEL)),32,64))
 # The detailed route stage's own rounds. Where the ECO takes the routed
 # database, it routes every signal net again, so the stage before it needs
 # only the rounds that settle its wire lengths for the ECO's extraction.

@@ -117,3 +117,51 @@ response queue's paths from ``pair_mask[3][*]`` again. Neither has been
 changed yet: the clock gates on a stray's new leaf need a feed near them,
 and the gate enables need the gates later in the tree or their enables
 earlier. ``remap-15`` was not taken on to the detailed route.
+
+Detailed route and sign-off of remap-15
+---------------------------------------
+
+The detailed route stage took ``remap-15`` through its ten rounds in
+3,170 s on 8 threads and left 91 violations::
+
+  [INFO DRT-0199]   Number of violations = 130.    round 9
+  [INFO DRT-0199]   Number of violations = 91.     round 10
+
+On the extracted wires setup read -166.6 ps and hold -36.8 ps at the fast
+corner. The worst setup path is still the response queue's from
+``pair_mask[3][2]``, through one net of 26 sinks spread over 125 um
+(``place12116`` at x = 166.8 um driving ``place12114`` at x = 52.8 um),
+whose far end had 329 ps of wire delay at the global route.
+
+Because the ECO stage was still routing, the final stage was run on the
+detailed route's database in a build folder of its own, and the whole
+sign-off run was made on that database (``signoff run
+signoff/remap_engine.toml -j 5 --record``, 1,201 s). It is the first
+engine at the 4:1 outline with a whole run::
+
+  SIGNOFF FAIL remap_engine (not signed off): 19 passed; failed: routing,
+  ir, drc, lvs, clocks; open: slack, electrical
+
+The ir and clocks checks fail only because their pending rows, written for
+``remap-11``, no longer match a miss. Against ``remap-11``:
+
+=================================== ================== ==================
+Sign-off figure                     remap-11           remap-15 (route)
+=================================== ================== ==================
+setup WNS, SS (ps)                  -36.4              -166.6
+hold WNS, FF (ps)                   -21.3              -36.8
+clock slew, TT (ps)                 161.5              40.2
+port skew, SS / TT / FF (ps)        76.4 / n.r. / n.r. 35.8 / 31.5 / 33.8
+static drop, VDD / VSS              1.36% / 1.70%      0.76% / 0.68%
+pins over the slew limit, SS        37                 1,703
+router violations                   0                  91
+LVS shorts                          0                  46 in the routing check, 10 in LVS
+DRC markers beyond a stock block's  0                  2 (M4.S.2)
+=================================== ================== ==================
+
+The clock and the drop now meet their limits. The slew misses come from
+the long nets that the global route's repair left (``place12114/A`` at
+730 ps) and from scan_en's reach into the bank flops' SI pins (789 ps at
+``g_bank[5].u_bank.l1_sequence[30]``). The router's violations and shorts
+cluster at x = 55 to 60 um, y = 41 to 46 um, beside the pins of
+``g_bank[1]``'s and ``g_bank[2]``'s SRAMs, with a few at x = 292 um.

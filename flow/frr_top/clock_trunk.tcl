@@ -22,8 +22,10 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A net never takes its driver's name. In top-32 the trunk's nets did, and
+# sign-off read no parasitics on them and Yosys refused the netlist.
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -22,3 +22,11 @@ export FRR_ROUTE_END_ITER = 10
 # The ECO's own route stops after 20 rounds, so that the ECO takes about an
 # hour on 8 threads. Violations left then stand in the routing check.
 export FRR_DRT_END_ITER = 20
+
+# FINAL
+# The ECO's route of every signal net does not converge on the engine:
+# remap-14 stopped with 1,186 violations after 19 rounds, and remap-15 had
+# 3,717 after 13 (against 91 after the detailed route stage's 10), so the
+# final stage takes the detailed route's database. The Makefile's final
+# target follows FINAL_AFTER_remap_engine.
+export FRR_FINAL_SOURCE = 8_detail_route
