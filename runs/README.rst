@@ -383,13 +383,13 @@ reached. Record: clock tree and global route of the partitions.
      - 8,710 / 4,033
      - 0
    * - remap-15
-     - ``remap-14``'s placement with stray clock sinks on leaves of their own (clock slew 36.2 ps at the clock stage); global route three times: GRT-0183 in design repair, -307.4 ps with repair on the placement estimate, -214.1 ps with design repair on the estimate and timing repair on the route (record: the remap engine's stray clock sinks)
-     - -214.1 (global route)
-     - -118,460.4
-     - -31.1
+     - ``remap-14``'s placement with stray clock sinks on leaves of their own (clock slew 36.2 ps at the clock stage); global route three times: GRT-0183 in design repair, -307.4 ps with repair on the placement estimate, -214.1 ps with design repair on the estimate and timing repair on the route; detailed route of 10 rounds (91 violations), ECO stopped in its route's 13th round at 3,717 violations, final on the detailed route and whole sign-off run: clocks and IR met (record: the remap engine's stray clock sinks)
+     - -214.1 (global route), -166.6 (sign-off)
+     - -118,460.4 (global route)
+     - -31.1 (global route), -36.8 (sign-off)
      - 14
      - 21,599 / 6,541
-     - 
+     - 91 router violations, 2 DRC markers
 
 Stage by stage, on the way to those finals:
 
@@ -672,8 +672,24 @@ and the cell area of the top logic after placement, taps excluded.
      - not run
      - 84,716 / 3,866
      - not routed
+   * - top-31
+     - ``top-30``'s clock stage database through global route and three rounds of detailed routing (16,304, 4,020 and 3,560 violations), stopped in its fourth round for memory; in a build folder of its own (record: routing the top at 4:1)
+     - -100.7 (global route)
+     - -3,299.4 (global route)
+     - -237.1 fast (global route, views without a clock tree)
+     - 0
+     - 84,716 / 4,430 (global route)
+     - 3,560 after three rounds
+   * - top-32
+     - from the floorplan on the final views of ``monitor-20`` and ``remap-15``, five rounds of detailed routing, final and GDS, whole sign-off run in a checkout of its own (seven checks stopped on a cell and a net of one name in the trunk); every project target passes (record: routing the top at 4:1)
+     - -95.2 (final), -76.0 (sign-off)
+     - -1,642.2 (final)
+     - -88.3 fast, -58.6 slow (final), -96.7 fast (sign-off)
+     - 0
+     - 84,716 / 4,434 (final)
+     - 278 router violations, 16 DRC markers
 
-``top-25`` is the top whose whole sign-off run is recorded. ``frr_top_place.png``
+``top-32`` is the top whose whole sign-off run is recorded. ``frr_top_place.png``
 pictures the placed ``top-30``. ``top-22`` met the placement target of
 -42 ps or better.
 Hold and the electrical limits were not read on it. ``top-17`` met the target

@@ -1,5 +1,5 @@
 name,figure,value
-frr_top,bench_cycles,7524
+frr_top,bench_cycles,7528
 frr_top,bench_detect_latency,12
 frr_top,bench_event_rate,1
 frr_top,bench_insert_rate,1
@@ -7,20 +7,19 @@ frr_top,bench_lookup_latency,5
 frr_top,bench_lookup_rate,1
 frr_top,bench_range_depth,1024
 frr_top,bench_sweep_cycles,128
-frr_top,cell_area_um2,4545.15
-frr_top,core_area_um2,85960.4
-frr_top,die_area_um2,86713.6
+frr_top,cell_area_um2,4433.78
+frr_top,core_area_um2,83931.2
+frr_top,die_area_um2,84715.9
 frr_top,excepted_endpoints,2
 frr_top,exceptions,6
-frr_top,hold_slack_ns,-0.058049
+frr_top,hold_slack_ns,-0.096705
 frr_top,max_delays_ns,6.504
 frr_top,period_ns,0.84
-frr_top,power_mw,79.5671
-frr_top,setup_slack_ns,-0.122663
+frr_top,setup_slack_ns,-0.075953
 frr_top,sweep_cycles_per_entry,0.125
-frr_top,synth_cells,22749
-frr_top,timed_endpoints,20155
-frr_top,wire_length_um,408231
+frr_top,synth_cells,22714
+frr_top,timed_endpoints,20287
+frr_top,wire_length_um,435566
 plane_monitor,bench_cycles,7528
 plane_monitor,bench_detect_latency,12
 plane_monitor,bench_event_rate,1
@@ -49,15 +48,15 @@ remap_engine,bench_lookup_latency,5
 remap_engine,bench_lookup_rate,1
 remap_engine,bench_range_depth,1024
 remap_engine,bench_sweep_cycles,128
-remap_engine,cell_area_um2,6541.33
-remap_engine,core_area_um2,21596.1
-remap_engine,die_area_um2,22009.4
+remap_engine,cell_area_um2,6541.23
+remap_engine,core_area_um2,21599.4
+remap_engine,die_area_um2,22036.7
 remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
-remap_engine,hold_slack_ns,-0.021572
+remap_engine,hold_slack_ns,-0.03681
 remap_engine,period_ns,0.84
-remap_engine,power_mw,70.7012
-remap_engine,setup_slack_ns,-0.036368
+remap_engine,power_mw,72.7306
+remap_engine,setup_slack_ns,-0.166619
 remap_engine,synth_cells,44658
 remap_engine,timed_endpoints,27156
-remap_engine,wire_length_um,329248
+remap_engine,wire_length_um,431135

@@ -167,7 +167,7 @@ if {[$block findInst clock_trunk_0_0] eq "NULL"} {
     }
     place_at $buffer [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
     [$buffer findITerm A] connect [[output_iterm [nearest_node $nodes $deepest $x]] getNet]
-    lappend tree_names $name
+    lappend tree_names [$net getName]
     puts [format "CTS TRUNK %s %s %s, %d sinks around %.1f %.1f um" $name $band $kind [llength $members] [microns $x] [microns $y]]
     incr index
   }
