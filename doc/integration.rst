@@ -126,13 +126,11 @@ when the check names them all.
 Outline and pins
 ----------------
 
-The routed top of run ``top-25`` is 526.494 x 164.700 um, 3.20:1, on
-partitions 70.2 um tall, and every routed figure in these notes is on that
-outline. The outline is being changed to the 4:1 of the slot. Its first
-floorplans, which have no run record yet, give a die of
-576.720 x 144.180 um (4.00:1), monitors of 140.724 x 63.450 um, a remap
-engine of 350.352 x 62.910 um and plain channels of 4.212 um. Nothing has
-been routed on it.
+The routed top of run ``top-32`` is 582.120 x 145.530 um (4.000:1,
+84,716 um2) with plain channels of 5.964 and 6.012 um between the monitors,
+on the final databases of ``monitor-20`` and ``remap-15``. Figures below
+name their run; those of ``top-25`` and earlier are on the first outline,
+whose partitions were 70.2 um tall.
 
 From south to north the die holds the skid strip (6.48 um), the four
 monitors in plane order from the west (all R0, with plain channels between
@@ -273,58 +271,63 @@ supply, and a partition's own run is fed only at the top's via-stack points.
    * - frr_top (2% share)
      - 3.15%
      - 3.68%
-     - ``top-25``, worst at the remap engine
+     - ``top-25`` on the first outline, worst at the remap engine; not run on ``top-32``
    * - plane_monitor (1% share)
-     - 3.20%
-     - 2.94%
-     - ``monitor-18``, fed at ``top-27``'s stacks
+     - 0.555%
+     - 0.621%
+     - ``monitor-20``, fed at ``top-30``'s stacks
    * - remap_engine (1% share)
-     - 1.36%
-     - 1.70%
-     - ``remap-11``, fed at ``top-27``'s stacks
+     - 0.76%
+     - 0.68%
+     - ``remap-15``, fed at ``top-30``'s stacks
 
-Every level misses its share. No drop has been read on the 4:1 outline.
+Both partitions meet their share at 4:1. The top's drop has not been read
+on the 4:1 outline, because the ir check of ``top-32`` did not run.
 
 Clock
 -----
 
-``clk`` enters at the middle of the north edge on M5. One tree at the top
-runs from it along the spine to the five partition clock pins and to the
-top's register groups. Each partition builds its own tree from its pin, and
-the top's clock step lengthens or shortens every delay chain of its tree on
-the first route's wires, so that the partitions' earliest registers and the
-top's registers meet one target (the Kunzite-FRR specification, Clocks).
-Port budgets count from the mean clock arrival at the registers.
+``clk`` enters at the middle of the north edge on M5. A trunk of equal
+BUFx12 stages runs from it down to the spine and along it, and the five
+partition clock pins and the taps of the top's register groups hang on its
+levels. Each partition builds its own tree from its pin. The trunk hangs
+the top's taps so that their registers meet the partitions' earliest
+registers (clock pin plus the slow view's ``min_clock_tree_path``). Port
+budgets count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 44 18 18 20
 
    * - Insertion delay
      - Slow corner
+     - Fast corner
      - Run
    * - top, the mean that sign-off held the port registers to, extracted
-     - 752.5 ps
-     - ``top-25``, its sign-off clocks check
-   * - top target of the clock step, first route
-     - 778.2 ps
-     - ``top-27``
-   * - monitor, view's ``min_clock_tree_path``
-     - 222.2 ps
-     - ``monitor-13`` (views of ``top-25``)
-   * - remap engine, view's ``min_clock_tree_path``
-     - 255.8 ps
-     - ``remap-10`` (views of ``top-25``)
-   * - monitor and remap engine, ``max_clock_tree_path``
-     - 350 ps and 436 ps
-     - the slow views of ``top-25``
+     - 269.7 ps
+     - 169.6 ps
+     - ``top-32``, its sign-off clocks check
+   * - monitor, view's ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - 232.0 and 305.6 ps
+     - 147.9 and 206.4 ps
+     - ``monitor-20``
+   * - remap engine, the same
+     - 228.5 and 358.9 ps
+     - 151.2 and 271.2 ps
+     - ``remap-15``
+   * - monitor and remap engine, mean of all registers
+     - 258.7 and 301.1 ps
+     - 164.7 and 205.6 ps
+     - ``monitor-20``, ``remap-15`` (their sign-off clocks checks)
 
-No run has recorded the insertion delay at the fast corner, and none at the
-slow corner on the final ``top-27``. The partitions' models carry both
-clock tree paths at every corner, and ``make handoff-check`` prints them for
-each hand-off. On ``top-25`` the worst of the top's port registers stood
-136 ps from that mean at the slow corner, against the specification's
-42 ps.
+The partitions' registers sit on average 27 ps (monitor) and 73 ps
+(engine) after their earliest at the slow corner, so on ``top-32`` the
+engine's port registers came about 86 ps after the top's register mean at the fast corner, and
+hold at its lookup pins missed by 96.7 ps. On ``top-32`` the worst of the
+top's own port registers stood 79.6 ps from the mean at the slow corner,
+against the specification's 42 ps. The partitions' models carry both
+clock tree paths at every corner, and ``make handoff-check`` prints them
+for each hand-off.
 
 Reset
 -----
@@ -488,12 +491,9 @@ Estimates and open items
 * The SRAMs are the kit's abstracts and have no layout, so their cells in the
   merged GDS are empty. DRC and LVS leave them out.
 * Both SPEF files of a level come from the kit's one set of extraction rules.
-* No level meets timing: flat timing on ``top-27`` misses setup by 235.6 ps
-  and hold by 59.7 ps, and every level's sign-off run misses setup, hold,
-  clock skew, slew and IR drop (the pending list of the sign-off).
-* The top's detailed route of ``top-25`` stopped after two rounds with
-  3,325 violations, and its layout has 185 LVS shorts and breaks 12 DRC
-  rules, so the merged GDS is not yet clean.
-* Every routed figure above, the drops and the insertion delays among them,
-  is on the 70.2 um partitions. On the 4:1 outline only the floorplans, the
-  placed partitions and their pin positions have been read.
+* No level meets timing: the monitor misses hold by 4.0 ps, the remap
+  engine setup by 166.6 ps and the top setup by 76.0 ps and hold by
+  96.7 ps (the pending list of the sign-off). Flat timing last ran on
+  ``top-27``, on the first outline.
+* The remap engine's route has 91 violations and 10 LVS shorts, and the
+  top's 278 and 24, so the merged GDS is not yet clean.

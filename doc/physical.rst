@@ -63,7 +63,7 @@ database, so a stage runs again only when the content of an input changes.
    * - detail_route
      - ``detail_route.tcl``
      - Detailed route at a fixed seed (10 rounds in the remap engine, 32 in
-       the monitor, one in the top's first pass), antenna check
+       the monitor, five in the top), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, delay cells at the D pins of input port
@@ -74,12 +74,14 @@ database, so a stage runs again only when the content of an input changes.
      - ``eco_touch.tcl``
      - Threshold-voltage swaps alone on the ECO's extracted wires: cells on
        setup paths under the margin to SL, cells on input-port hold paths
-       to R; no cell moves and no wire changes; the partitions' final stage
+       to R; no cell moves and no wire changes; the monitor's final stage
        takes its database
    * - final
      - ``final.tcl``
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the
-       platform's merge
+       platform's merge; the remap engine's and the top's take the detailed
+       route's database, since the ECO's route does not converge on the
+       engine
 
 We stitch the chains in the global placement session and repair in a fresh
 one. Repair in the same session as the stitch stopped with a segmentation
