@@ -466,15 +466,16 @@ instance's own final netlist and SPEF, at the slow and the fast corner in
 both modes, with the top's project constraints, and ``make handoff`` copies
 its reports and summaries into ``build/handoff/flat/``. runs/ keeps the
 summary tables of each such run in the record Flat timing across the levels.
-The last, on ``top-27`` with ``monitor-18`` and ``remap-11``:
+The last, on ``top-33`` with ``monitor-20`` and ``remap-15``, the first
+on the 4:1 outline:
 
 ============= ============ ============ ============ ============
 Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
 ============= ============ ============ ============ ============
-slow, func    -235.6       -65,478.3    -45.9        -102.1
-slow, shift   +3,996.2     0.0          -37.8        -191.1
-fast, func    +25.8        0.0          -37.6        -1,428.4
-fast, shift   +4,187.1     0.0          -59.7        -1,431.0
+slow, func    -166.6       -102,821.6   -26.2        -340.0
+slow, shift   +3,970.2     0.0          -31.1        -435.4
+fast, func    +3.7         0.0          -72.1        -7,088.6
+fast, shift   +4,129.9     0.0          -73.3        -4,855.7
 ============= ============ ============ ============ ============
 
 The hand-off's top constraints time the top against the partitions' models.
@@ -493,7 +494,7 @@ Estimates and open items
 * Both SPEF files of a level come from the kit's one set of extraction rules.
 * No level meets timing: the monitor misses hold by 4.0 ps, the remap
   engine setup by 166.6 ps and the top setup by 76.0 ps and hold by
-  96.7 ps (the pending list of the sign-off). Flat timing last ran on
-  ``top-27``, on the first outline.
+  96.7 ps (the pending list of the sign-off). Flat timing on ``top-33``
+  misses setup by 166.6 ps and hold by 73.3 ps.
 * The remap engine's route has 91 violations and 10 LVS shorts, and the
   top's 278 and 24, so the merged GDS is not yet clean.

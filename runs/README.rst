@@ -688,6 +688,14 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,434 (final)
      - 278 router violations, 16 DRC markers
+   * - top-33
+     - ``top-32`` again in the main build folder with the trunk's nets named apart from their buffers: five rounds of detailed routing, final and GDS; parasitics, structure and crossings pass in sign-off, no whole run; flat timing on the 4:1 levels (record: routing the top at 4:1)
+     - -95.9 (final), -166.6 (flat, inside the engine)
+     - -1,490.3 (final)
+     - -97.8 fast, -69.3 slow (final), -73.3 fast (flat)
+     - 0
+     - 84,716 / 4,434 (final)
+     - 278 router violations
 
 ``top-32`` is the top whose whole sign-off run is recorded. ``frr_top_place.png``
 pictures the placed ``top-30``. ``top-22`` met the placement target of

@@ -150,3 +150,44 @@ nets (54 partially annotated drivers). ``clock_trunk.tcl`` now names each
 net ``NAME_net``. The levels check found the monitor's own run OPEN and no
 run of the engine's yet, since the top's run began before the engine's had
 written its report.
+
+top-33: the trunk's nets named apart
+------------------------------------
+
+``top-33`` is ``make frr_top-final`` in the main build folder with the
+trunk's nets named ``NAME_net``. The first attempt stopped at the clock
+stage, because the list of nets handed to the tree builder still used the
+buffers' names::
+
+  [ERROR CTS-0056] Error when finding -clk_nets in DB.
+
+and the list now takes each net's own name. The second ran through five
+rounds of detailed routing (16,474 violations after the first, 278 after
+the last, 2,227 s on 8 threads) and its final stage read -95.9 ps of setup
+and -97.8 ps (fast) and -69.3 ps (slow) of hold. With the trunk's wires
+now extracted, the top's registers sit at 449.2 ps at the slow corner
+(288.7 ps on ``top-32``, whose trunk had no parasitics).
+
+Three of the checks that stopped on ``top-32`` were run on it alone
+(``signoff run signoff/frr_top.toml --only parasitics,structure,crossings,ir
+--out build/signoff_top33 -j 6``): parasitics, structure and crossings pass
+and their pending rows are gone. equiv, rtl, power, gatesim and the rest of
+a whole run have not been run on ``top-33``.
+
+Flat timing on ``top-33`` with the final ``monitor-20`` and ``remap-15``
+(``make -j4 flat-timing``), the first on the 4:1 levels:
+
+============= ============ ============ ============ ============
+Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
+============= ============ ============ ============ ============
+slow, func    -166.6       -102,821.6   -26.2        -340.0
+slow, shift   +3,970.2     0.0          -31.1        -435.4
+fast, func    +3.7         0.0          -72.1        -7,088.6
+fast, shift   +4,129.9     0.0          -73.3        -4,855.7
+============= ============ ============ ============ ============
+
+The worst setup path is the remap engine's own (-166.6 ps alone too). On
+paths through the partitions' pins the worst are -41.6 ps of setup at
+``u_remap`` and -23.5 ps at ``u_monitor_3`` (slow, func), and -72.1 ps of
+hold at ``u_remap`` and -12.9 ps at ``u_monitor_1`` (fast, func). The
+hold at the engine's pins is the trunk's balance above.
