@@ -269,9 +269,9 @@ supply, and a partition's own run is fed only at the top's via-stack points.
      - VSS
      - Run
    * - frr_top (2% share)
-     - 3.15%
-     - 3.68%
-     - ``top-25`` on the first outline, worst at the remap engine; not run on ``top-32``
+     - 1.03%
+     - 1.25%
+     - ``top-33``, worst in the monitors
    * - plane_monitor (1% share)
      - 0.555%
      - 0.621%
@@ -281,8 +281,7 @@ supply, and a partition's own run is fed only at the top's via-stack points.
      - 0.68%
      - ``remap-15``, fed at ``top-30``'s stacks
 
-Both partitions meet their share at 4:1. The top's drop has not been read
-on the 4:1 outline, because the ir check of ``top-32`` did not run.
+Every level meets its share at 4:1.
 
 Clock
 -----

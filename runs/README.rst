@@ -689,7 +689,7 @@ and the cell area of the top logic after placement, taps excluded.
      - 84,716 / 4,434 (final)
      - 278 router violations, 16 DRC markers
    * - top-33
-     - ``top-32`` again in the main build folder with the trunk's nets named apart from their buffers: five rounds of detailed routing, final and GDS; parasitics, structure and crossings pass in sign-off, no whole run; flat timing on the 4:1 levels (record: routing the top at 4:1)
+     - ``top-32`` again in the main build folder with the trunk's nets named apart from their buffers: five rounds of detailed routing, final and GDS; parasitics, structure, crossings and IR (1.03% VDD, 1.25% VSS) pass in sign-off, no whole run; flat timing on the 4:1 levels (record: routing the top at 4:1)
      - -95.9 (final), -166.6 (flat, inside the engine)
      - -1,490.3 (final)
      - -97.8 fast, -69.3 slow (final), -73.3 fast (flat)

@@ -168,10 +168,12 @@ and -97.8 ps (fast) and -69.3 ps (slow) of hold. With the trunk's wires
 now extracted, the top's registers sit at 449.2 ps at the slow corner
 (288.7 ps on ``top-32``, whose trunk had no parasitics).
 
-Three of the checks that stopped on ``top-32`` were run on it alone
+Four of the checks that stopped on ``top-32`` were run on it alone
 (``signoff run signoff/frr_top.toml --only parasitics,structure,crossings,ir
---out build/signoff_top33 -j 6``): parasitics, structure and crossings pass
-and their pending rows are gone. equiv, rtl, power, gatesim and the rest of
+--out build/signoff_top33 -j 6``, 414 s): parasitics, structure and
+crossings pass, and the top's static drop is 1.03% on VDD and 1.25% on VSS
+against its 2% share (3.15% and 3.68% on ``top-25``), worst over
+``u_monitor_2`` and ``u_monitor_0``. Their pending rows are gone. equiv, rtl, power, gatesim and the rest of
 a whole run have not been run on ``top-33``.
 
 Flat timing on ``top-33`` with the final ``monitor-20`` and ``remap-15``
