@@ -116,7 +116,7 @@ which take their clock a gated subtree's depth ahead of the registers, as
 response queue's paths from ``pair_mask[3][*]`` again. Neither has been
 changed yet: the clock gates on a stray's new leaf need a feed near them,
 and the gate enables need the gates later in the tree or their enables
-earlier. ``remap-15`` was not taken on to the detailed route.
+earlier. ``remap-15`` was taken on to the detailed route as it stood.
 
 Detailed route and sign-off of remap-15
 ---------------------------------------
