@@ -25,3 +25,13 @@ export FRR_DRT_END_ITER = 12
 # one or two stages lower (the monitors' register mean is about 33 ps under
 # the engine's at both corners, monitor-20 and remap-15)
 export FRR_PIN_STAGES = 2
+
+# GLOBAL ROUTE
+# Registers behind input ports get their hold delay at their own D pins
+# before hold repair, which on top-35 put one 181.6 ps cell on a port's net
+# to six registers and broke their setup (global_route.tcl).
+export FRR_PORT_HOLD = 1
+# Design and timing repair once more on the last route's wires: on top-35
+# that route left 84 pins over the slew limit, which design repair on the
+# first route had not seen.
+export FRR_GRT_LAST_REPAIR = 1

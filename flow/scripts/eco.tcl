@@ -55,32 +55,11 @@ repair_timing -hold -hold_margin $hold_target
 # HOLD AT INPUT PORTS
 # On monitor-19 hold repair gave up on input ports into their first
 # registers (RSZ-0064), with most of those registers' setup slack to spare.
-# Each such register gets delay cells in series at its own D pin while its
-# hold falls short and its setup slack can pay for one more. An HB1xp67 there
-# took 31 ps of setup at the slow corner for 11.5 ps of hold at the fast one
-# on monitor-19, and one cell each left monitor-20 7.8 ps short. No cell is
-# taken out again, because removing a buffer on the routed database stopped
-# the incremental route with GRT-0703. Cells and nets take different names,
-# because Yosys refused the netlist of monitor-20, whose cell port_hold7119
-# drove a wire of the same name.
-set port_buffers 0
-set port_cell HB1xp67_ASAP7_75t_R
-set port_cost [expr {$::env(FRR_SETUP_MARGIN) + 40}]
-# Paths go stale with the first edit, so their endpoints are taken first.
-set port_endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max $hold_target] {
-  set start [get_full_name [get_property $path startpoint]]
-  if {[llength [get_ports -quiet $start]] > 0} {
-    lappend port_endpoints [get_full_name [get_property $path endpoint]]
-  }
-}
-foreach pin $port_endpoints {
-  while {[get_property [get_pins $pin] slack_min] < $hold_target
-         && [get_property [get_pins $pin] slack_max] >= $port_cost} {
-    insert_buffer -buffer_cell $port_cell -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold_net
-    incr port_buffers
-  }
-}
+# One cell each left monitor-20 7.8 ps short. No cell is taken out again,
+# because removing a buffer on the routed database stopped the incremental
+# route with GRT-0703.
+source [file dirname [info script]]/port_hold.tcl
+set port_buffers [port_hold_cells $hold_target [expr {$::env(FRR_SETUP_MARGIN) + 40}]]
 puts "ECO $port_buffers delay cells at input port registers"
 set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
 

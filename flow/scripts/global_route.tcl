@@ -21,6 +21,8 @@ foreach net [$block getNets] {
   }
 }
 
+source [file dirname [info script]]/port_hold.tcl
+
 # GLOBAL ROUTE
 pin_access
 file delete -force $out_dir/7_congestion.rpt
@@ -89,6 +91,13 @@ if {$::env(FRR_GRT_REPAIR) eq "placement"} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+  # With FRR_PORT_HOLD set, the registers behind input ports get their hold
+  # cells at their own D pins first. On top-35 hold repair put one HB4xp67
+  # on config_data[16]'s net to six registers, 181.6 ps at 232 ps of slew,
+  # and their setup then failed by up to 28.7 ps.
+  if {[info exists ::env(FRR_PORT_HOLD)] && $::env(FRR_PORT_HOLD)} {
+    puts "GRT [port_hold_cells $::env(FRR_HOLD_MARGIN) [expr {$::env(FRR_SETUP_MARGIN) + 40}]] delay cells at input port registers"
+  }
   repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
   set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
   detailed_placement -max_displacement $displacement
@@ -111,6 +120,37 @@ if {$::env(FRR_GRT_REPAIR) eq "placement"} {
   set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
   detailed_placement -max_displacement $displacement
   global_route -end_incremental -congestion_report_file $out_dir/7_congestion_timing.rpt -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# REPAIR ON THE LAST ROUTE
+# The whole route after timing repair gives the nets that repair changed
+# wires other than those that repair timed. On remap-15 it took the worst
+# path from -100.3 ps after repair back to -214.1 ps, and left 1,703 pins
+# over the slew limit that design repair on the placement estimate had not
+# seen. With FRR_GRT_LAST_REPAIR set, design and timing repair run once more
+# on this route's wires, and only the nets that they change are routed
+# again. Should the router stop there, the stage says so and routes every
+# net again.
+if {[info exists ::env(FRR_GRT_LAST_REPAIR)] && $::env(FRR_GRT_LAST_REPAIR)} {
+  report_worst_slack -max -digits 1
+  if {[catch {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN) -skip_buffer_removal
+    unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+    if {[info exists ::env(FRR_PORT_HOLD)] && $::env(FRR_PORT_HOLD)} {
+      puts "GRT [port_hold_cells $::env(FRR_HOLD_MARGIN) [expr {$::env(FRR_SETUP_MARGIN) + 40}]] delay cells at input port registers on the last route"
+    }
+    repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN)
+    set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental -congestion_report_file $out_dir/7_congestion_last.rpt -allow_congestion
+  } message]} {
+    puts "GRT repair on the last route stopped: $message"
+    global_route -congestion_iterations 30 -allow_congestion
+  }
+  set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
   estimate_parasitics -global_routing
 }
 
