@@ -36,15 +36,17 @@ $(1)-detail_route: $(1)-global_route
 	$(ROUTE_MAKE) LEVEL=$(1) detail_route
 $(1)-eco: $(1)-detail_route
 	$(ROUTE_MAKE) LEVEL=$(1) eco
-$(1)-touch: $(1)-eco
+$(1)-touch: $(1)-$(TOUCH_AFTER_$(1))
 	$(ROUTE_MAKE) LEVEL=$(1) touch
 $(1)-final: $(1)-$(FINAL_AFTER_$(1))
 	$(ROUTE_MAKE) LEVEL=$(1) final
 endef
-# The stage whose database each final takes (FRR_FINAL_SOURCE in the route
-# settings)
+# The stages whose databases each touch and final take (FRR_TOUCH_SOURCE and
+# FRR_FINAL_SOURCE in the route settings)
+TOUCH_AFTER_plane_monitor := eco
+TOUCH_AFTER_remap_engine := detail_route
 FINAL_AFTER_plane_monitor := touch
-FINAL_AFTER_remap_engine := detail_route
+FINAL_AFTER_remap_engine := touch
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CONTINUOUS INTEGRATION

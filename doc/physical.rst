@@ -59,11 +59,14 @@ database, so a stage runs again only when the content of an input changes.
        (at most 16 sinks a leaf) and every net routed again, repair on
        routed wires, then a second whole route, antenna check; the remap
        engine repairs design on the placement estimate and routes every
-       net before its timing repair
+       net before its timing repair; at the top, delay cells at the D pins
+       of input port registers before hold repair, and design, setup and
+       hold repair once more on the last route's wires, routing only the
+       nets that they change
    * - detail_route
      - ``detail_route.tcl``
      - Detailed route at a fixed seed (10 rounds in the remap engine, 32 in
-       the monitor, five in the top), antenna check
+       the monitor, up to the round numbered 12 in the top), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, delay cells at the D pins of input port
@@ -72,16 +75,16 @@ database, so a stage runs again only when the content of an input changes.
        rounds in the engine)
    * - touch
      - ``eco_touch.tcl``
-     - Threshold-voltage swaps alone on the ECO's extracted wires: cells on
-       setup paths under the margin to SL, cells on input-port hold paths
-       to R; no cell moves and no wire changes; the monitor's final stage
-       takes its database
+     - Threshold-voltage swaps alone on extracted wires: cells on setup
+       paths under the margin to SL, cells on input-port hold paths to R;
+       no cell moves and no wire changes; the monitor's touch takes the
+       ECO's database and the remap engine's the detailed route's, since
+       the ECO's route does not converge on the engine
    * - final
      - ``final.tcl``
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the
-       platform's merge; the remap engine's and the top's take the detailed
-       route's database, since the ECO's route does not converge on the
-       engine
+       platform's merge; the partitions' take the touch stage's database
+       and the top's the detailed route's
 
 We stitch the chains in the global placement session and repair in a fresh
 one. Repair in the same session as the stitch stopped with a segmentation

@@ -20,7 +20,7 @@ cts:
 	  $(call openroad_stage,6_cts,5_place,cts))
 
 global_route:
-	$(call run_stage,7_global_route,6_cts,$(SCRIPTS)/global_route.tcl $(if $(FRR_CLOCK_LATENCY_TCL),$(FRR_CLOCK_LATENCY_TCL) $(SCRIPTS)/pin_buffers.tcl,$(SCRIPTS)/clock_balance.tcl) $(FRR_CLOCK_TRUNK_TCL) $(FRR_CLOCK_VIEWS) $(ROUTE_INPUTS),\
+	$(call run_stage,7_global_route,6_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/port_hold.tcl $(if $(FRR_CLOCK_LATENCY_TCL),$(FRR_CLOCK_LATENCY_TCL) $(SCRIPTS)/pin_buffers.tcl,$(SCRIPTS)/clock_balance.tcl) $(FRR_CLOCK_TRUNK_TCL) $(FRR_CLOCK_VIEWS) $(ROUTE_INPUTS),\
 	  $(call openroad_stage,7_global_route,6_cts,global_route))
 
 detail_route:
@@ -35,13 +35,17 @@ detail_route:
 FRR_FINAL_SOURCE ?= $(if $(filter frr_top,$(LEVEL)),8_detail_route,8_touch)
 
 eco:
-	$(call run_stage,8_eco,8_detail_route,$(SCRIPTS)/eco.tcl $(ROUTE_INPUTS),\
+	$(call run_stage,8_eco,8_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/port_hold.tcl $(ROUTE_INPUTS),\
 	  $(call openroad_stage,8_eco,8_detail_route,eco))
 
+# The touch stage takes the ECO's database, or the detailed route's where a
+# level's route settings say so (FRR_TOUCH_SOURCE).
+FRR_TOUCH_SOURCE ?= 8_eco
+
 touch:
-	$(call run_stage,8_touch,8_eco,$(SCRIPTS)/eco_touch.tcl $(SCRIPTS)/eco_touch_extract.tcl $(ROUTE_INPUTS),\
-	  FRR_INPUT_DB=$(OUT)/8_eco.odb openroad -no_init -exit $(SCRIPTS)/eco_touch_extract.tcl > $(OUT)/8_touch_extract.log 2>&1 && \
-	  $(call openroad_stage,8_touch,8_eco,eco_touch))
+	$(call run_stage,8_touch,$(FRR_TOUCH_SOURCE),$(SCRIPTS)/eco_touch.tcl $(SCRIPTS)/eco_touch_extract.tcl $(ROUTE_INPUTS),\
+	  FRR_INPUT_DB=$(OUT)/$(FRR_TOUCH_SOURCE).odb openroad -no_init -exit $(SCRIPTS)/eco_touch_extract.tcl > $(OUT)/8_touch_extract.log 2>&1 && \
+	  $(call openroad_stage,8_touch,$(FRR_TOUCH_SOURCE),eco_touch))
 
 # The final stage also streams the layout, by the platform's own merge of the
 # cells' GDS into the routed DEF.

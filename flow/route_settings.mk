@@ -32,6 +32,10 @@ export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),4,$(if $(filter plane
 # only the rounds that settle its wire lengths for the ECO's extraction.
 export FRR_ROUTE_END_ITER ?= $(FRR_DRT_END_ITER)
 
+# TOUCH
+# Endpoints under the setup margin whose worst path the touch stage takes
+export FRR_TOUCH_PATHS ?= 200
+
 # FILL
 export FRR_FILL_CELLS ?= DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -390,6 +390,22 @@ reached. Record: clock tree and global route of the partitions.
      - 14
      - 21,599 / 6,541
      - 91 router violations, 2 DRC markers
+   * - remap-15t
+     - threshold-voltage swaps on ``remap-15``'s detailed route (2,380 cells to SL, 23 to R), no wire changed, and its final; whole sign-off run, SIGNOFF OPEN on routing, drc, lvs, slack and electrical (record: the remap engine's repair after routing)
+     - -151.6 (final), -151.6 (sign-off)
+     - -39,269.4 (final)
+     - -36.8 fast (final and sign-off)
+     - 14
+     - 21,599 / 6,541
+     - 91 router violations, 2 DRC markers
+   * - remap-16
+     - ``remap-15``'s clock stage; global route with resistance-aware layer assignment and repair once more on the last route, in a build folder of its own, not landed (record: the remap engine's repair after routing)
+     - -79.3 (global route)
+     - -11,675.1 (global route)
+     - -67.2 fast (global route)
+     - 0 (last route)
+     - 21,599 / 6,710 (global route)
+     - not routed in the session
 
 Stage by stage, on the way to those finals:
 
@@ -712,7 +728,7 @@ and the cell area of the top logic after placement, taps excluded.
      - -26.5 fast, -8.0 slow (final), -27.3 fast (sign-off), -36.3 fast (flat, inside the engine)
      - 0
      - 84,716 / 4,470 (final)
-     - 3 router violations, DRC35
+     - 3 router violations, DRC passes
 
 ``top-35`` is the top whose whole sign-off run is recorded; ``frr_top_final.png``
 pictures it. The routed ``top-32`` had the first whole run at 4:1, and

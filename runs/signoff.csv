@@ -56,8 +56,8 @@ remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
 remap_engine,hold_slack_ns,-0.03681
 remap_engine,period_ns,0.84
-remap_engine,power_mw,72.7306
-remap_engine,setup_slack_ns,-0.166619
+remap_engine,power_mw,72.7821
+remap_engine,setup_slack_ns,-0.151567
 remap_engine,synth_cells,44658
 remap_engine,timed_endpoints,27156
 remap_engine,wire_length_um,431135

@@ -26,7 +26,12 @@ export FRR_DRT_END_ITER = 20
 # FINAL
 # The ECO's route of every signal net does not converge on the engine:
 # remap-14 stopped with 1,186 violations after 19 rounds, and remap-15 had
-# 3,717 after 13 (against 91 after the detailed route stage's 10), so the
-# final stage takes the detailed route's database. The Makefile's final
-# target follows FINAL_AFTER_remap_engine.
-export FRR_FINAL_SOURCE = 8_detail_route
+# 3,717 after 13 (against 91 after the detailed route stage's 10). The
+# touch stage, which only changes threshold voltages and keeps every wire,
+# takes the detailed route's database instead, and the final takes the
+# touch's. remap-15 missed setup at 1,782 endpoints, so the touch reads the
+# worst path of 2,000. The Makefile's targets follow TOUCH_AFTER_remap_engine
+# and FINAL_AFTER_remap_engine.
+export FRR_TOUCH_SOURCE = 8_detail_route
+export FRR_TOUCH_PATHS = 2000
+export FRR_FINAL_SOURCE = 8_touch

@@ -95,10 +95,15 @@ proc swap_pass {entries vt done keep} {
 # SETUP
 # Each cell on a path under the margin goes to SL, the fastest view, unless
 # that takes the hold through it under the hold margin. Paths go stale with
-# the first edit, so their endpoints and cells are taken first.
+# the first edit, so their endpoints and cells are taken first, one path for
+# each of the worst FRR_TOUCH_PATHS endpoints. Paths that end at an output
+# port are left out.
 set setup_paths {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_target] {
-  lappend setup_paths [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $::env(FRR_TOUCH_PATHS) -slack_max $setup_target] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[llength [get_ports -quiet $endpoint]] == 0} {
+    lappend setup_paths [list $endpoint [path_cells $path]]
+  }
 }
 set faster [swap_pass $setup_paths SL \
   {{endpoint} {expr {[get_property [get_pins $endpoint] slack_max] >= $::setup_target}}} \
