@@ -166,7 +166,8 @@ row by their height and spread evenly along it, so that no two overlap.
      - the skid strip, 40 um wide, under the middle of monitor q, where its
        event pins stand
    * - west
-     - ``u_decoder.*``, ``u_notify.*``
+     - ``u_decoder.*``, ``u_notify.*``, the TIMEOUT register
+       (``u_registers.timeout*``) and its clock gate
      - the west end of the north row, 60 um wide, beside the configuration
        and notification pins
    * - centre
@@ -175,7 +176,7 @@ row by their height and spread evenly along it, so that no two overlap.
      - the north row between the west group and the remap engine, or the
        middle 35% of the spine, whichever is larger
    * - registers
-     - ``u_registers.*``
+     - ``u_registers.*`` but the TIMEOUT register
      - the middle ten rows of the middle 35% of the spine when the centre
        group is in the north row, otherwise with the west group
    * - ports
@@ -200,7 +201,12 @@ an event counter selects the counter in the same cycle as the decoder's
 operation register. The counters stand at the event pins under each monitor
 and the decoder at the west end, so the select and the data cross the die in
 one cycle. From the middle of the spine each leg is at most about 300 um.
-With the registers beside the decoder that read missed by 147 ps. Each
+With the registers beside the decoder that read missed by 147 ps. The
+TIMEOUT register is the exception. The decoder's word time-out counter
+loads it at every accepted word, so with the register in the spine the
+counter's load select ran from ``config_valid`` at the west edge to the
+spine and back in one cycle (-75.2 ps on top-35). Beside the decoder only
+its read crosses the die, from one register to the next. Each
 configuration port is held at its partition's pins, because a port left
 free drove 120 um of wire from an INVx1 into the partition and broke the
 slew limit.

@@ -6,10 +6,20 @@
 # top logic that belongs to no group then has only the ends of the spine.
 source [file dirname [info script]]/../scripts/hold_box.tcl
 
-proc hold_in_region {name box patterns} {
+proc hold_in_region {name box patterns {except {}}} {
   set block [ord::get_db_block]
   set members {}
   foreach inst [$block getInsts] {
+    set excluded 0
+    foreach pattern $except {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+        break
+      }
+    }
+    if {$excluded} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lappend members $inst
@@ -70,6 +80,15 @@ lappend held {*}[hold_in_region centre $centre_box \
 # the spine, between the four skid buffers, when the aggregator's group has
 # left it free. Otherwise they join the decoder.
 set west_group {u_decoder.* u_notify.*}
+# The decoder's timeout counter loads the TIMEOUT register whenever a word
+# is accepted. With that register in the spine the counter's load select
+# went from config_valid at the west end 175 um east to the register and
+# back within the cycle, and on top-35 it was the worst setup path (-75.2 ps,
+# config_valid to u_decoder.remaining[12]). The register stands with the
+# decoder with its clock gate; its read crosses to the spine from one
+# register to the next.
+set west_registers {u_registers.timeout* u_registers.gen_setting_gate\[4\].*}
+lappend west_group {*}$west_registers
 if {$centre_box ne $spine_box} {
   # The spine's rows are divided. The twelve rows next to the monitors
   # take each monitor's configuration port at its north pins, the twelve next
@@ -92,7 +111,7 @@ if {$centre_box ne $spine_box} {
     {u_remap_config_port.*}]
   lappend held {*}[hold_in_region registers \
     [list $spine_x1 [expr {$spine_y1 + $port_rows}] $spine_x2 [expr {$spine_y2 - $port_rows}]] \
-    {u_registers.* return_valid* return_data*}]
+    {u_registers.* return_valid* return_data*} $west_registers]
 } else {
   lappend west_group u_registers.*
 }
