@@ -729,9 +729,25 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,470 (final)
      - 3 router violations, DRC passes
+   * - top-36b
+     - ``top-35``'s floorplan on the views of ``monitor-20`` and ``remap-15``, placed again with the TIMEOUT register beside the decoder, delay cells at the D pins of input port registers and repair once more on the last route (a first run stopped in that rule on the engine's pin, RSZ-3017); global route, then stopped in its detailed route after two rounds once the engine's final changed (record: the top's input port paths)
+     - -46.5 (global route)
+     - -519.2 (global route)
+     - -5.0 fast, +27.3 slow (global route)
+     - 0
+     - 84,716 / 4,488 (global route)
+     - 3,982 after two rounds
+   * - top-36
+     - the same flow from the floorplan on the views of ``monitor-20`` and ``remap-15t``; detailed route to no violation in the round numbered 12 (3,038 s on 6 threads), final and GDS, whole sign-off run and flat timing (record: the top's input port paths)
+     - -23.4 (final), -26.5 (sign-off), -151.6 (flat, inside the engine)
+     - -191.8 (final)
+     - -27.7 fast, -13.6 slow (final), -24.6 fast (sign-off), -36.3 fast (flat, inside the engine)
+     - 0
+     - 84,716 / 4,526 (final)
+     - no router violation; DRC: see the record
 
-``top-35`` is the top whose whole sign-off run is recorded; ``frr_top_final.png``
-pictures it. The routed ``top-32`` had the first whole run at 4:1, and
+``top-36`` is the top whose whole sign-off run is recorded; ``frr_top_final.png``
+pictures it. ``top-35``'s run is the one before. The routed ``top-32`` had the first whole run at 4:1, and
 ``frr_top_place.png`` pictures the placed ``top-30``. ``top-22`` met the placement target of
 -42 ps or better.
 Hold and the electrical limits were not read on it. ``top-17`` met the target

@@ -149,3 +149,42 @@ all is inside the top, the same as at its final stage. Hold got worse:
 ``out_valid`` into the monitor 0 configuration port, inside the top), and
 -59.7 ps in shift at the fast corner, from ``response_ready`` into the remap
 engine's response queue.
+
+Run on ``top-36``
+-----------------
+
+``make flat-timing`` (610 s for the four sessions in all) on ``top-36``'s
+final netlist and SPEF, with ``monitor-20`` in all four monitor instances
+and ``remap-15t``, whose final took threshold-voltage swaps on its detailed
+route (records: the top's input port paths, the remap engine's repair after
+routing). ``top-35`` had the same monitor and ``remap-15``.
+
+============= ============ ============ ============ ============
+Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
+============= ============ ============ ============ ============
+slow, func    -151.6       -38,410.7    -18.2        -34.3
+slow, shift   +4,081.5     0.0          +13.6        0.0
+fast, func    +61.2        0.0          -36.3        -3,102.5
+fast, shift   +4,229.4     0.0          -22.4        -518.5
+============= ============ ============ ============ ============
+
+Worst slack of the paths through each partition's pins:
+
+============ ============ ============ ============ ============
+Instance     Setup, slow  Hold, slow   Setup, fast  Hold, fast
+============ ============ ============ ============ ============
+u_monitor_0  +23.8        +51.1        +325.4       +10.4
+u_monitor_1  +92.7        +120.6       +412.3       +30.6
+u_monitor_2  +119.2       +85.6        +407.9       +30.1
+u_monitor_3  +43.1        +102.6       +322.0       +19.2
+u_remap      -12.7        +27.9        +206.8       -31.3
+============ ============ ============ ============ ============
+
+The worst setup and hold paths are inside the remap engine and repeat its
+own sign-off run (``pair_mask[3][2]`` into the response queue, and
+``g_bank[2].u_bank.buffer_word[5]`` into its SRAM at the fast corner).
+Across the boundary the engine's pins read -12.7 ps of setup (the top's
+reset synchronizer into the engine's reset register; -61.5 ps on
+``top-35``) and -31.3 ps of hold at the fast corner (``lookup_data[20]``
+into the engine's L0 register, whose net the top holds free of cells). Every
+path through the monitors' pins meets both checks at both corners.
