@@ -177,10 +177,10 @@ a reviewer who had only the requirements and the revised plan.
      - 3 mW over 280.9 um2 is 10.7 uW/um2 against 5.7 for a bank, so a 20 um pitch gives about 8.6 mV over a register file.
      - medium
      - The M8 pitch is set for each partition from its own density, with a strap within half a pitch of the macros' edge.
-     - each partition's sign-off IR check fed at the top's via-stack points, which passes on monitor-20 (0.555% VDD, 0.621% VSS) and remap-15 (0.76% VDD, 0.68% VSS) against the 1% share
+     - each partition's sign-off IR check fed at the top's via-stack points, which passes on monitor-20 (0.555% VDD, 0.621% VSS) and remap-15t (0.76% VDD, 0.68% VSS) against the 1% share
    * - T5
      - An insertion-delay ceiling does not bound port skew
      - A monitor tree at 160 ps and an engine tree at 250 ps both meet the ceiling, and their port registers stand 90 ps apart.
      - medium
      - Both partitions build to one insertion-delay target set by the remap engine, matched within 15 ps and recorded at the fast corner.
-     - sign-off clocks check at every level, which passes on monitor-20, remap-15 and top-35 (top port skew 32.0 ps at SS, 27.5 ps at FF), and flat timing at both corners on top-35 (through the monitors' pins every slack is met, through the engine's -61.5 ps setup and -30.2 ps hold); the partitions' register means stand 35 ps apart against the 15 ps of the fix, and the top's trunk makes up the difference (``partition_insertion_match`` in ``signoff/pending``)
+     - sign-off clocks check at every level, which passes on monitor-20, remap-15t and top-35 (top port skew 32.0 ps at SS, 27.5 ps at FF); on top-36 its port skew items pass (27.1 ps at SS, 15.9 ps at FF) and its clock slew fails at five registers (81.7 ps at TT, listed); and flat timing at both corners on top-36 (through the monitors' pins every slack is met, through the engine's -12.7 ps setup and -31.3 ps hold); the partitions' register means stand 35 ps apart against the 15 ps of the fix, and the top's trunk makes up the difference (``partition_insertion_match`` in ``signoff/pending``)
