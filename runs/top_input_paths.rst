@@ -150,6 +150,8 @@ hold WNS, SS / TT / FF (ps)         -7.7 / -9.4  -13.6 / -11.0
 pins over the slew limit, SS        49           14
 router violations                   3            0
 LVS shorts                          1            0
+DRC beyond a stock block's          none         none (deck on 177 of
+                                                 885 windows)
 clock slew, TT (ps)                 56.0         81.7
 =================================== ============ ============
 
