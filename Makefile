@@ -3,6 +3,18 @@ STAGES := synth floorplan pdn scan global_place place
 BUILD ?= build
 export NUM_CORES ?= 4
 
+# THREADS OF THE LAYOUT STAGES
+# Placement and routing repeat exactly only at a fixed thread count, so each
+# level's stages run at the count that built the figures the README gives
+# (monitor-20, remap-15t, top-36), whatever NUM_CORES says. The engine's touch
+# and final stages ran on two threads.
+FRR_CORES_plane_monitor ?= 4
+FRR_CORES_remap_engine ?= 8
+FRR_CORES_remap_engine_touch ?= 2
+FRR_CORES_remap_engine_final ?= 2
+FRR_CORES_frr_top ?= 6
+frr_cores = NUM_CORES=$(or $(FRR_CORES_$(1)_$(2)),$(FRR_CORES_$(1)))
+
 STAGE_MAKE = $(MAKE) --no-print-directory -f flow/stage.mk BUILD=$(BUILD)
 ROUTE_MAKE = $(MAKE) --no-print-directory -f flow/route.mk BUILD=$(BUILD)
 
@@ -15,31 +27,31 @@ define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global_place $(1)-place $(1)-check
 .PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-touch $(1)-final
 $(1)-synth:
-	$(STAGE_MAKE) LEVEL=$(1) synth
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),synth) synth
 $(1)-floorplan: $(1)-synth
-	$(STAGE_MAKE) LEVEL=$(1) floorplan
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),floorplan) floorplan
 $(1)-pdn: $(1)-floorplan
-	$(STAGE_MAKE) LEVEL=$(1) pdn
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),pdn) pdn
 $(1)-scan: $(1)-pdn
-	$(STAGE_MAKE) LEVEL=$(1) scan
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),scan) scan
 $(1)-global_place: $(1)-scan
-	$(STAGE_MAKE) LEVEL=$(1) global_place
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),global_place) global_place
 $(1)-place: $(1)-global_place
-	$(STAGE_MAKE) LEVEL=$(1) place
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),place) place
 $(1)-check: $(1)-place
-	$(STAGE_MAKE) LEVEL=$(1) check-place check-floorplan
+	$(STAGE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),check-place) check-place check-floorplan
 $(1)-cts: $(1)-place
-	$(ROUTE_MAKE) LEVEL=$(1) cts
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),cts) cts
 $(1)-global_route: $(1)-cts
-	$(ROUTE_MAKE) LEVEL=$(1) global_route
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),global_route) global_route
 $(1)-detail_route: $(1)-global_route
-	$(ROUTE_MAKE) LEVEL=$(1) detail_route
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),detail_route) detail_route
 $(1)-eco: $(1)-detail_route
-	$(ROUTE_MAKE) LEVEL=$(1) eco
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),eco) eco
 $(1)-touch: $(1)-$(TOUCH_AFTER_$(1))
-	$(ROUTE_MAKE) LEVEL=$(1) touch
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),touch) touch
 $(1)-final: $(1)-$(FINAL_AFTER_$(1))
-	$(ROUTE_MAKE) LEVEL=$(1) final
+	$(ROUTE_MAKE) LEVEL=$(1) $(call frr_cores,$(1),final) final
 endef
 # The stages whose databases each touch and final take (FRR_TOUCH_SOURCE and
 # FRR_FINAL_SOURCE in the route settings)
@@ -110,7 +122,7 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 # two global placements most of it), so it gets more threads than the rest.
 CI_PLACE_CORES ?= 8
 ci-step-place:
-	@.ci/step place $(MAKE) --no-print-directory remap_engine-place NUM_CORES=$(CI_PLACE_CORES)
+	@.ci/step place $(MAKE) --no-print-directory remap_engine-place FRR_CORES_remap_engine=$(CI_PLACE_CORES)
 ci-step-ci-place: ci-step-place
 	@.ci/step --needs place ci-place $(MAKE) --no-print-directory ci-place
 ci-step-floorplan-bad: ci-step-ci-place

@@ -15,28 +15,28 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/frr_top/stage.mk BUILD=$(BUILD)
 .PHONY: frr_top-cts frr_top-global_route frr_top-detail_route frr_top-eco frr_top-final
 
 frr_top-synth:
-	$(TOP_MAKE) top-synth
+	$(TOP_MAKE) $(call frr_cores,frr_top,synth) top-synth
 frr_top-floorplan: frr_top-synth $(addsuffix -views,$(LEVELS))
-	$(TOP_MAKE) top-floorplan
+	$(TOP_MAKE) $(call frr_cores,frr_top,floorplan) top-floorplan
 frr_top-pdn: frr_top-floorplan
-	$(TOP_MAKE) top-pdn
+	$(TOP_MAKE) $(call frr_cores,frr_top,pdn) top-pdn
 frr_top-scan: frr_top-pdn
-	$(TOP_MAKE) top-scan
+	$(TOP_MAKE) $(call frr_cores,frr_top,scan) top-scan
 frr_top-place: frr_top-scan
-	$(TOP_MAKE) top-place
+	$(TOP_MAKE) $(call frr_cores,frr_top,place) top-place
 frr_top-picture: frr_top-place
-	$(TOP_MAKE) top-picture
+	$(TOP_MAKE) $(call frr_cores,frr_top,picture) top-picture
 frr_top-picture-final: frr_top-final
-	$(TOP_MAKE) top-picture-final
+	$(TOP_MAKE) $(call frr_cores,frr_top,picture-final) top-picture-final
 
 # From the clock tree on, the top takes the partitions' stages.
 frr_top-cts: frr_top-place
-	$(ROUTE_MAKE) LEVEL=frr_top cts
+	$(ROUTE_MAKE) LEVEL=frr_top $(call frr_cores,frr_top,cts) cts
 frr_top-global_route: frr_top-cts
-	$(ROUTE_MAKE) LEVEL=frr_top global_route
+	$(ROUTE_MAKE) LEVEL=frr_top $(call frr_cores,frr_top,global_route) global_route
 frr_top-detail_route: frr_top-global_route
-	$(ROUTE_MAKE) LEVEL=frr_top detail_route
+	$(ROUTE_MAKE) LEVEL=frr_top $(call frr_cores,frr_top,detail_route) detail_route
 frr_top-eco: frr_top-detail_route
-	$(ROUTE_MAKE) LEVEL=frr_top eco
+	$(ROUTE_MAKE) LEVEL=frr_top $(call frr_cores,frr_top,eco) eco
 frr_top-final: frr_top-detail_route
-	$(ROUTE_MAKE) LEVEL=frr_top final
+	$(ROUTE_MAKE) LEVEL=frr_top $(call frr_cores,frr_top,final) final
