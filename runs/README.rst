@@ -745,6 +745,14 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,526 (final)
      - no router violation, DRC passes (177 of 885 windows), LVS clean
+   * - top-37
+     - ``top-36``'s placement with the partitions' leaf repair at the clock stage (108 sinks beyond 32 um on 47 new leaves); clock and global route on 3 threads in a build folder of its own, not routed further, not landed (record: the top's clock trunk)
+     - -37.6 (global route)
+     - -817.4 (global route)
+     - -10.0 fast (global route)
+     - 0
+     - 84,716 / 4,491 (global route)
+     - not routed
 
 ``top-36`` is the top whose whole sign-off run is recorded; ``frr_top_final.png``
 pictures it. ``top-35``'s run is the one before. The routed ``top-32`` had the first whole run at 4:1, and

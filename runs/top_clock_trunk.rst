@@ -238,3 +238,50 @@ flat run (-30.2 ps) says the trunk still brings the top's registers early
 against the engine's at the fast corner; the trunk balances the larger of
 the two corners' misses, and the monitors and the engine differ by 35 ps
 in their own trees. No ECO ran on the top.
+
+Stray clock sinks at the top (top-37, trial)
+--------------------------------------------
+
+``top-36`` failed clock slew at TT (81.7 ps against 60 ps) at five
+registers of one gated mirror word, whose tree-builder leaf drove registers
+up to 56 um away. The partitions already give such sinks a leaf of their
+own (record: the remap engine's stray clock sinks). ``top-37`` took
+``top-36``'s placement and ran the clock and global route stages again with
+that repair at the top (``FRR_LEAF_REACH`` 32 um, at most 16 sinks to a new
+leaf), in a build folder of its own on 3 threads. It was not routed further
+and is not landed.
+
+The clock stage found 108 sinks beyond 32 um of their buffers and put them
+on 47 new leaves, nearly all below the aggregator's word and path clock
+gates::
+
+  CTS 108 clock sinks beyond 32.0 um of their buffers, on 47 new leaves
+
+========================================= ================ ================
+Global route stage report                 top-36           top-37
+========================================= ================ ================
+clock slew, worst register pin, SS (ps)   95.8             50.4
+setup WNS, SS (ps)                        -26.0            -37.6
+setup TNS, SS (ps)                        -166.9           -817.4
+hold WNS, FF (ps)                         -27.0            -10.0
+register clock mean, SS / FF (ps)         552.5 / 331.1    574.9 / 351.1
+port registers from the mean, SS (ps)     -29.5 to +13.6   -30.8 to +20.8
+pins over the slew limit, SS              5                10
+========================================= ================ ================
+
+The repair does what it is for: the worst clock slew halves. The register
+mean, 2.3 ps apart from ``top-36``'s at the clock stage (521.6 against
+519.3 ps at SS), came out about 20 ps later at both corners after the global
+route, where the trunk's second pass hangs the top's register groups again
+from the routed wires. Which change moved it was not traced. The hold at
+the engine's lookup pins gains from the later mean, and the worst setup
+path, ``config_data[0]`` into ``u_decoder.config_ready``, loses, because
+that register's clock did not move with it. The input delay is counted from
+the mean arrival, and the register's clock stands 68.5 ps before it on
+``top-37`` and 52.4 ps before it on ``top-36`` (488.6 against 541.0 ps).
+
+Two things follow for the next top. The leaf repair goes into the top's
+clock stage. The registers behind the configuration port, ``config_ready``
+first, need their clocks moved toward the mean, as the partitions' global
+route does for their port registers; on ``top-36`` that register alone
+stood about 52 ps early, which is more than its setup miss.
