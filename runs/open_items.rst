@@ -341,13 +341,12 @@ net that the top holds free of cells), in both modes.
 Three different attempts are recorded: the trunk's balance on the
 partitions' registers, the TIMEOUT register beside the decoder and the delay
 cells at input port registers. The last two went into one run, so the
-record gives their figures together. The setup path that remains was read as standing on
-the frozen RTL, since only a register at the configuration port takes the
-decoder's compares out of the port's cycle. ``top-37``'s trial showed another
-way: ``u_decoder.config_ready``'s clock stands 52.4 ps before the mean
-arrival from which the input delay is counted (``top-36``, global route),
-more than its setup miss, and no clock move toward the mean has been tried
-on it (record: the top's clock trunk). The hold at the engine's lookup pins has no
+record gives their figures together. The setup path that remains stands on the frozen
+RTL, since only a register at the configuration port takes the decoder's
+compares out of the port's cycle. A clock move does not close it: on
+``top-36``'s final database ``u_decoder.config_ready``'s late arrival at SS
+is 516.2 ps against a register mean of 519.0 ps (record: the top's clock
+trunk). The hold at the engine's lookup pins has no
 attempt of its own. A strip of two rows north of the engine for port buffers
 and delay cells is proposed in the record of the top's input port paths and
 has not been built. The scan hold into ``gen_plane[2].u_config_port`` has no

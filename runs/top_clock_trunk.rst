@@ -275,13 +275,18 @@ mean, 2.3 ps apart from ``top-36``'s at the clock stage (521.6 against
 route, where the trunk's second pass hangs the top's register groups again
 from the routed wires. Which change moved it was not traced. The hold at
 the engine's lookup pins gains from the later mean, and the worst setup
-path, ``config_data[0]`` into ``u_decoder.config_ready``, loses, because
-that register's clock did not move with it. The input delay is counted from
-the mean arrival, and the register's clock stands 68.5 ps before it on
-``top-37`` and 52.4 ps before it on ``top-36`` (488.6 against 541.0 ps).
+path, ``config_data[0]`` into ``u_decoder.config_ready``, loses. Its input
+delay is counted from the mean arrival, and its capture clock path read
+68.5 ps before that reference on ``top-37`` against 52.4 ps on ``top-36``
+(488.6 against 541.0 ps), so the register's clock gained about 16 ps less
+than the mean did.
 
-Two things follow for the next top. The leaf repair goes into the top's
-clock stage. The registers behind the configuration port, ``config_ready``
-first, need their clocks moved toward the mean, as the partitions' global
-route does for their port registers; on ``top-36`` that register alone
-stood about 52 ps early, which is more than its setup miss.
+Most of that gap is the derate, not the tree. The capture clock is read
+early with the 5% derate on about 500 ps of clock path, while the reference
+is the late mean. On ``top-36``'s final database the register's own late
+arrival at SS is 516.2 ps against a register mean of 519.0 ps, so a clock
+move toward the mean would gain it about 3 ps, not the 26.5 ps that it
+misses by.
+
+For the next top the leaf repair goes into the top's clock stage, with the
+register mean held where ``top-36`` had it.
