@@ -155,6 +155,8 @@ include flow/targets.mk
 # first, because the top's run reads their verdicts. The project's own checks
 # follow. It takes hours, so CI leaves it out. Each step prints one result
 # line, as in CI, and the design is signed off only when every step passes.
+# The results folder goes on the command line, since the exported CI folder
+# above would otherwise override it in the sub-make.
 SIGNOFF_RESULTS := $(BUILD)/signoff_steps
 SIGNOFF_LEVELS := plane_monitor remap_engine frr_top
 SIGNOFF_CHECKS := targets targets-bad xcheck xcheck-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
@@ -164,7 +166,7 @@ SIGNOFF_STEPS := $(addprefix final-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SI
 
 signoff:
 	@rm -rf $(SIGNOFF_RESULTS)
-	@CI_RESULTS=$(SIGNOFF_RESULTS) $(MAKE) --no-print-directory -j 2 signoff-steps
+	@$(MAKE) --no-print-directory -j 2 signoff-steps CI_RESULTS=$(SIGNOFF_RESULTS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  grep -qsE '^PASS ' $(SIGNOFF_RESULTS)/$$step.result || failed=$$((failed + 1)); \
 	done; \
