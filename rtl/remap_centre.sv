@@ -230,6 +230,8 @@ module remap_centre (
   // Space is counted for every word in L0 to L3, a word that may be accepted
   // at the next edge, and one more.
   logic [4:0] words_held;
+  logic       lookup_ready_q;
+  logic       insert_ready_q;
   logic       space_ok;
 
   assign words_held = 5'(queue_count)
@@ -237,18 +239,23 @@ module remap_centre (
                     + 5'(c1_lookup_valid || c1_insert_valid)
                     + 5'(c2_lookup_valid || c2_insert_valid)
                     + 5'(c3_lookup_valid || c3_insert_valid)
-                    + 5'(lookup_ready || insert_ready)
+                    + 5'(lookup_ready_q || insert_ready_q)
                     + 5'd1;
   assign space_ok = words_held <= 5'd8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_ready <= 1'b0;
-      insert_ready <= 1'b0;
+      lookup_ready_q <= 1'b0;
+      insert_ready_q <= 1'b0;
     end else begin
-      lookup_ready <= space_ok;
-      insert_ready <= space_ok && allocation_ok;
+      lookup_ready_q <= space_ok;
+      insert_ready_q <= space_ok && allocation_ok;
     end
   end
+
+  // The registered reset gates each ready, so that no transfer is taken at
+  // the first edge of a reset, before the reset has cleared the registers.
+  assign lookup_ready = lookup_ready_q && rst_n;
+  assign insert_ready = insert_ready_q && rst_n;
 
 endmodule

@@ -7,7 +7,7 @@ module top_config_decoder (
 
   input  logic        config_valid,
   input  logic [31:0] config_data,
-  output logic        config_ready,
+  output logic        config_ready,       // gated with reset
 
   // configuration bus
   output logic        op_valid,
@@ -40,9 +40,14 @@ module top_config_decoder (
   localparam logic [1:0] ERROR_CHECK = 2'd2;
   localparam logic [1:0] ERROR_LENGTH = 2'd3;
 
+  localparam logic [7:0] ADDRESS_MASK = 8'h07;
+
   state_type   state;
   state_type   state_next;
   logic        accept;
+  logic        ready;
+  logic        mask_write;
+  logic [1:0]  read_hold;
   logic [1:0]  last_op;
   logic [2:0]  word_index;
   logic [31:0] parity;
@@ -72,6 +77,7 @@ module top_config_decoder (
   logic        op_clock;
   logic        read_clock;
 
+  assign config_ready = ready & !reset;
   assign accept = config_valid & config_ready;
   assign header_sync = config_data[31:24] == 8'hA5;
   assign header_good = (config_data[23:20] == 4'd0) & (config_data[15:0] == 16'd0) & (config_data[19:16] >= 4'd1) & (config_data[19:16] <= 4'd4);
@@ -129,7 +135,7 @@ module top_config_decoder (
           if (exec_last) begin
             state_next = FINISH;
           end
-        end else if (!read_word_valid) begin
+        end else if (!read_word_valid && read_hold == 2'd0) begin
           issue = 1'b1;
           state_next = WAIT;
         end
@@ -158,12 +164,12 @@ module top_config_decoder (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= HUNT;
-      config_ready <= 1'b0;
+      ready <= 1'b0;
       error_valid <= 1'b0;
       op_valid <= 1'b0;
     end else begin
       state <= state_next;
-      config_ready <= (state_next == HUNT) | (state_next == BODY) | (state_next == CHECK);
+      ready <= (state_next == HUNT) | (state_next == BODY) | (state_next == CHECK);
       error_valid <= raise_error;
       op_valid <= issue;
     end
@@ -236,6 +242,23 @@ module top_config_decoder (
       exec_index <= 2'd0;
     end else if ((issue && slot_write[exec_index]) || capture) begin
       exec_index <= exec_index + 2'd1;
+    end
+  end
+
+  // READ AFTER A MASK WRITE
+  // The mask register loads the policy bits one edge after a MASK write and
+  // the mask two edges after it, so a read that follows waits two edges to
+  // return them.
+  assign mask_write = issue && slot_write[exec_index] && slot_target[exec_index] == 4'd0
+                    && slot_register[exec_index] == ADDRESS_MASK;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_hold <= 2'd0;
+    end else if (mask_write) begin
+      read_hold <= 2'd2;
+    end else if (read_hold != 2'd0) begin
+      read_hold <= read_hold - 2'd1;
     end
   end
 

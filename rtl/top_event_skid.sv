@@ -14,6 +14,7 @@ module top_event_skid (
 );
 
   logic        accept;
+  logic        ready;
   logic        drain;
   logic        main_load;
   logic        spare_load;
@@ -24,6 +25,9 @@ module top_event_skid (
   logic        main_clock;
   logic        spare_clock;
 
+  // The reset gates the registered ready, so that the first edge of the
+  // monitor's reset takes no event.
+  assign in_ready = ready & !reset;
   assign accept = in_valid & in_ready;
   assign drain = !out_valid | out_ready;
 
@@ -39,11 +43,11 @@ module top_event_skid (
     if (reset) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       out_valid <= main_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= enable & !spare_valid_next;
+      ready <= enable & !spare_valid_next;
     end
   end
 
