@@ -53,13 +53,19 @@ if {$corner eq "physical"} {
 # TIMING CONSTRAINTS
 # The model is written from the level's flow constraints without their input
 # driving cell, which write_timing_model would otherwise add to every arc, and
-# without derates, which the parent applies to the model's arcs itself.
+# without derates, which write_timing_model leaves out of its arcs. The
+# parent derates the model's delay arcs, and the input checks get the
+# partition's own derate below.
 set sdc_in [open $::env(SDC_FILE)]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set model_sdc $view_dir/${level}_${corner}_model.sdc
 set sdc_out [open $model_sdc w]
+set derate_early 1.0
+set derate_late 1.0
 foreach line [split $sdc_text "\n"] {
+  regexp {^\s*set_timing_derate\s+-early\s+([0-9.]+)\s*$} $line -> derate_early
+  regexp {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s*$} $line -> derate_late
   if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
     continue
   }
@@ -101,6 +107,62 @@ if {$clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+
+# INPUT CHECK DERATE
+# A setup or hold arc of the model holds the partition's clock insertion, and
+# the parent does not derate check arcs. Each input pin's setup arcs therefore
+# gain the late derate of the data path behind the pin and the early derate
+# of its capture clock, taken on the pin's worst setup path, and its hold arcs
+# the early derate of the data and the late derate of the clock on its worst
+# hold path.
+set check_margin {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach side {max min} type {setup hold} {
+    set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    if {[llength $ends] == 0 || ![[lindex $ends 0] is_check]} {
+      continue
+    }
+    set path_end [lindex $ends 0]
+    set points [get_property $path_end points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock [expr {[$path_end target_clk_delay] * 1e12}]
+    if {$type eq "setup"} {
+      set margin [expr {($derate_late - 1.0) * $data + (1.0 - $derate_early) * $clock}]
+    } else {
+      set margin [expr {(1.0 - $derate_early) * $data + ($derate_late - 1.0) * $clock}]
+    }
+    dict set check_margin $name $type $margin
+  }
+}
+
+set lib_in [open $view_dir/${level}_$corner.lib]
+set lib_lines [split [read $lib_in] "\n"]
+close $lib_in
+set lib_out [open $view_dir/${level}_$corner.lib w]
+set pin ""
+set type ""
+set patched 0
+foreach line $lib_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> type]} {
+  } elseif {[regexp {^\s*timing_type\s*:} $line]} {
+    set type ""
+  } elseif {$type ne "" && [dict exists $check_margin $pin $type]
+            && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
+    set margin [dict get $check_margin $pin $type]
+    set shifted {}
+    foreach value [split $numbers ","] {
+      lappend shifted [format %.5f [expr {[string trim $value] + $margin}]]
+    }
+    set line "$head[join $shifted ,]$tail"
+    incr patched
+  }
+  puts $lib_out $line
+}
+close $lib_out
+puts "INPUT CHECK DERATE: [dict size $check_margin] pins, $patched tables"
 
 # PORT REGISTER LATENCY
 # The model gives the clock pin its earliest and latest insertion delay, but
