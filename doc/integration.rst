@@ -37,7 +37,7 @@ these files is kept in the repository.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - The partition's timing model at each corner, each written in a timer
        session with that corner alone, from constraints without a driving
-       cell
+       cell (OCV below)
    * - ``LEVEL/LEVEL.v``
      - The partition's final netlist, without taps and fill
    * - ``LEVEL/LEVEL_slow.spef``, ``_fast.spef``
@@ -243,22 +243,26 @@ Layers and supply
 A partition's supply pins are its M5 straps. They are 0.312 um wide and
 alternate VDD and VSS every 5 um (VDD at x = 2.5 + 10k um and VSS at
 x = 7.5 + 10k um in the partition's own coordinates), and they run over the
-macros. The top carries power on M8 pairs (1.6 um wide, VDD and VSS 3 um
-apart) every 19.64 um from the skid strip, and on M9 straps 1.6 um wide,
-VDD at x = 10.5 + 50k um and VSS at x = 35.5 + 50k um. Every M8 strap drops
-a via stack onto each M5 strap of its net that it crosses (grid of runs
-``top-18`` to ``top-22``), with at most six cut rows from run ``top-26``
-on.
+macros. The top carries power on M8 pairs of 1.6 um straps, VDD and VSS
+2.6 um apart centre to centre, seven pairs over each partition row and one
+centred on each strip of top logic that is at least 4.2 um tall (the skid
+strip and the spine). Under each bump column stand four M9 straps of the
+column's net, 2.0 um wide, at -7, -2.33, 2.33 and 7 um from the column's
+centre. Every M8 strap drops a via stack, of at most six cut rows, onto each
+M5 strap of its net that it crosses.
 
 The IR figures assume bumps on a 25 um pitch along the die and 50 um across
 it, with VDD and VSS in alternate columns, so that each rail's bumps stand
-50 um apart both ways. Column c is centred at x = 10.5 + 25c um (VDD for
-even c), the rows at y = 12, 62 and 112 um, and each bump feeds the M9 strap
-under it at three points across its 16 um pad. This plan stands in the top's
-sign-off configuration, and the integrator's bump map must match it or the
-drop must be analysed again. The specification's 3% of static drop is
-shared as 1% in a partition and 2% at the top, against the slow corner's
-supply, and a partition's own run is fed only at the top's via-stack points.
+50 um apart both ways, and the array centred on the die. On the
+582.12 x 145.53 um die there are 23 columns, column c centred at
+x = 16.06 + 25c um (VDD for even c), and three rows, at y = 22.765, 72.765
+and 122.765 um. Each bump feeds each of the four M9 straps under its 16 um
+pad at three points, level with the pad's centre and 6 um either side of it.
+This plan, from the grid of run ``top-30``, stands in the top's sign-off
+configuration, and the integrator's bump map must match it or the drop must
+be analysed again. The specification's 3% of static drop is shared as 1% in
+a partition and 2% at the top, against the slow corner's supply, and a
+partition's own run is fed only at the top's via-stack points.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +345,16 @@ Reset
 -----
 
 ``rst_n`` is active low and has no clock outside the unit. The top takes it
-through a two-stage synchronizer (``u_reset.u_reset_synchronizer``, two
-flops without reset), so its assertion and its release both take effect two
-edges after they reach the pin. The top resets its own logic from the
-synchronizer's output, each monitor gets a registered copy on its own
-``rst_n`` pin, and the remap engine registers the synchronizer's output at
-its pin, so every partition leaves reset one edge after the top. Every flop
-has a synchronous reset or none. What reset does at each port is specified
-in the Kunzite-FRR interface, Reset.
+through a two-stage synchronizer (``u_reset.u_reset_synchronizer``, two flops
+without reset), so its assertion and its release both take effect two edges
+after they reach the pin. ``u_reset`` stretches a reset that the synchronizer
+shows for fewer than three cycles to three. The top resets its own logic from
+that reset, each monitor gets a registered copy on its own ``rst_n`` pin and
+registers it again inside, and the remap engine registers it at its pin, so
+the engine leaves reset one edge after the top and the monitors two. Every
+flop has a synchronous reset or none. The least low time of ``rst_n`` and
+what reset does at each port are specified in the Kunzite-FRR interface,
+Reset.
 
 The wire from the pin to the synchronizer's first stage is bounded to
 504 ps (60% of the cycle) with ``set_max_delay -ignore_clock_latency``, and
@@ -439,6 +445,17 @@ remap engine's tied output pins (reserved response bits, the status word's
 upper bits, the read data above bit 24), because its timing view has no arc
 to them, and set the cells' 320 ps transition limit on the whole design.
 The Kunzite-FRR timing budgets note gives the reason for every exception.
+
+The partitions' timing models carry their own share of that OCV as follows.
+The timer derates a model's delay arcs (clock to output and input to
+output) like any cell's, so the parent's 5% covers the partition's clock
+insertion and the data path behind an output pin. It derates no setup or
+hold arc, and write_timing_model leaves derates out of the arcs it writes,
+so the view step adds the partition's own 5% to each input pin's checks: a
+setup arc gains 5% of the data path behind the pin and 5% of the capture
+clock's insertion on the pin's worst setup path, and a hold arc the same
+on its worst hold path. A parent that derates check arcs itself must not
+derate the models' check arcs, or it counts the partition's OCV twice.
 
 Each partition closes standalone against the budget of each pin, counted
 from its own mean register arrival. The share is what the partition leaves

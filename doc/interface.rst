@@ -48,24 +48,28 @@ Reset
 ``rst_n`` is synchronized in the top by a two-stage synchronizer, so its
 assertion and its release both take effect two edges after they reach the
 pin. Edge A is the first rising edge at which ``rst_n`` is low at the pin and
-edge R the first at which it is high again. A low level that one edge samples
-is enough. The whole unit is one clock domain and is reset as a whole: every
-register of the top and of the five partitions returns to its reset value,
-every request in flight is discarded, the range table is empty, the mask is
-0000 and every configuration register holds its default. SRAM contents are
-not cleared, and no output depends on them until they are written again.
+edge R the first at which it is high again. ``rst_n`` has no clock outside
+the unit and must stay low for at least two periods of ``clk`` (1,680 ps), so
+that one edge samples it whatever its phase. A reset that fewer than three
+edges sample is held inside the unit as if three edges had sampled it, so
+every port behaves as for R = A+3. The whole unit is one clock domain and is
+reset as a whole: every register of the top and of the five partitions
+returns to its reset value, every request in flight is discarded, the range
+table is empty, the mask is 0000 and every configuration register holds its
+default. SRAM contents are not cleared, and no output depends on them until
+they are written again.
 
-Every ready output is a register. At the first edge at which the logic behind
-a port loads its reset values, the ready still has its value from before, and
-a transfer at that edge (the last transfer in the table) is discarded with
-the other requests in flight. From the next edge that logic is in reset, and
-no port takes a transfer until it has left reset:
+Every ready is gated with the reset that the logic behind its port takes, so
+a port takes no transfer from the first edge at which that logic is in reset
+up to and including the first edge at which it works again. The last
+transfer in the table is discarded with the other requests in flight. For R
+of A+3 or later:
 
 ======================================================== ============== ============ ==============
 Port                                                     Last transfer  Low          First transfer
 ======================================================== ============== ============ ==============
-``config_ready``                                         A+2            A+3 to R+2   R+3
-``eventN_ready``, ``lookup_ready``, ``insert_ready``     A+3            A+4 to R+3   R+4
+``config_ready``                                         A+1            A+2 to R+2   R+3
+``eventN_ready``, ``lookup_ready``, ``insert_ready``     A+2            A+3 to R+3   R+4
 ``notify_valid``                                                        A+3 to R+2
 ``response_valid``                                                      A+4 to R+3
 ======================================================== ============== ============ ==============
@@ -149,6 +153,9 @@ Bits        Field            Meaning
 63:44       reserved
 =========== ================ ==================================================
 
+In a word that carries only an insert handle, bits 31:0 are zero, and in one
+that carries only a lookup result, bits 43:32 are zero.
+
 The plane returned is checked against the failed-plane mask twice: once at
 pipeline stage L3 and again when the word is loaded into the output register.
 Once ``response_valid`` is high, ``response_data`` stays unchanged until the
@@ -209,11 +216,18 @@ is dropped whole with a check-word error. A packet whose next word does not
 arrive within TIMEOUT cycles of the previous one is dropped with a time-out
 error. After any error the decoder takes the next word as a possible header.
 Each read returns one read-data notification, in packet order.
-``config_ready`` is low from the check word until every operation of the
-packet has been carried out and its read data written to the queue.
+``config_ready`` is low from the edge after the check word. It is high again
+at the edge after the packet's last write is carried out and two edges after
+its last read data is written to the queue, whichever is later. A packet
+dropped with an error does not lower it. The edges at which operations are
+carried out are given under Configuration decoder in the Kunzite-FRR
+specification.
 
 Registers
 ---------
+
+Reads of POLICY, TIMEOUT and HB_LIMIT return the bits as written, and their
+clamps act only where the value is used.
 
 Top (target 0)
 ~~~~~~~~~~~~~~
@@ -225,11 +239,11 @@ Address  Name            Type Reset        Function
 0x01     ENABLE          RW   0xF          Bit N enables plane N's event port
 0x02     EPOCH_PERIOD    RW   16384        Cycles between epoch ticks, 23:0; 0 stops them
 0x03     HB_PERIOD       RW   4096         Cycles between heartbeat ticks, 23:0; 0 stops them
-0x04     POLICY          RW   4            Distinct paths that meet a plane's policy, 3:0 (0 is taken as 1, above 8 as 8)
+0x04     POLICY          RW   4            Distinct paths that meet a plane's policy, 3:0 (0 is used as 1, above 8 as 8)
 0x05     WINDOW          RW   8192         Report window in cycles, 15:0
 0x06     HOLD            RW   8192         Cycles a heartbeat report is held before it counts, 15:0
 0x07     MASK            RW   0            Read: mask in 3:0, policy bits in 7:4. Write: 1 in bit q (3:0) clears plane q, 1 in bit 8+q sets plane q's policy bit
-0x08     TIMEOUT         RW   1024         Configuration word time-out in cycles, 15:0 (0 is taken as 1)
+0x08     TIMEOUT         RW   1024         Configuration word time-out in cycles, 15:0 (0 is used as 1)
 0x09-0C  EVENTS0-3       R    0            Events accepted on plane 0 to 3, modulo 2^32
 0x0D     DROPPED         R    0            Report and endpoint notifications dropped, modulo 2^32
 0x0E     ERRORS          R    0            Configuration packets dropped, modulo 2^32
@@ -243,8 +257,8 @@ Address  Name            Type Reset        Function
 ======== =============== ==== ============ ===================================================
 0x00-07  ACTIVE0-7       RW   0            Bit b of ACTIVEi marks path 32i+b active
 0x08     LOSS            RW   0x0010001A   Threshold in 6:0 (losses per 256 sends), minimum sends in the window in 25:16
-0x09     HB_LIMIT        RW   3            Heartbeat ticks without a heartbeat before a path is reported, 3:0 (0 is taken as 1)
-0x0A     REARM           W    -            Any write clears every report latch of the monitor
+0x09     HB_LIMIT        RW   3            Heartbeat ticks without a heartbeat before a path is reported, 3:0 (0 is used as 1)
+0x0A     REARM           W    -            Any write clears every report latch of the monitor. A read returns 0
 0x0B     REPORTS         R    0            Reports sent, modulo 2^32
 ======== =============== ==== ============ ===================================================
 
@@ -257,13 +271,14 @@ Address  Name            Type Reset        Function
 0x00     OCCUPANCY       R    0            Valid entries
 0x01     DEPTH           R    RANGE_DEPTH  Entries in the range table
 0x02     PROBE           RW   0            Handle to probe, 10:0
-0x03     PROBE_DATA      R    -            The probed entry: valid in 0, plane in 2:1
-0x04     SWEEPS          R    0            Completed sweeps in 15:0, cycles of the last in 31:16
+0x03     PROBE_DATA      R    -            The probed entry: valid in 0, plane in 2:1, 0 when the entry is not valid
+0x04     SWEEPS          R    0            Completed sweeps in 15:0, cycles of the last in 31:16 (RANGE_DEPTH/8, also when a gain moved the end mark)
 0x05     MASK            R    0            The mask in force at L3, 3:0
 ======== =============== ==== ============ ===================================================
 
 A read of PROBE_DATA returns the entry's plane column as the sweep pointer
-passes it, so the read takes up to RANGE_DEPTH/8 + 4 cycles.
+passes it, so the read takes up to RANGE_DEPTH/8 + 4 cycles. A handle whose
+index names no entry reads 0 at once.
 
 Where requests meet
 -------------------
@@ -287,7 +302,7 @@ Release and sweep on one entry in one cycle         The release wins and the ent
 Mask change and a lookup in flight                  The lookup uses the mask in force at its L3 stage (edge *t+3* to *t+4*)
 Mask change and a presented response word           The presented word is unchanged; words behind it are corrected
 Configuration write during traffic                  Takes effect at the edge given for it under Configuration decoder in the Kunzite-FRR specification; requests before it use the old value
-Configuration read during traffic                   Returns the value at one edge after the check word and after every earlier write of its packet
+Configuration read during traffic                   Returns the value after every earlier write of its packet, including the policy bits and mask that a MASK write produced, at the edge given under Configuration decoder in the Kunzite-FRR specification
 Configuration read and notify_ready low             The read waits; ``config_ready`` stays low; no data is lost
 Notification sources waiting for one free word      One is written a cycle, in the order of priority under Notification queue in the Kunzite-FRR specification
 Reports from several planes in one cycle            Merged into one report notification
@@ -296,3 +311,59 @@ MASK clear and a report entering that plane's list  At one edge the clear wins, 
 MASK write that clears and sets one plane           The policy bit is set and the plane's list is emptied
 Several planes meet their policy at one edge        They join the mask in plane order while fewer than three are masked
 =================================================== ========================================================================================================================================
+
+Partition ports
+---------------
+
+The two partitions are also handed over as blocks of their own. A
+partition's ``rst_n`` is registered at its pin and resets the partition
+synchronously: the edge after one that samples it low is a reset edge, and
+the edge after the first that samples it high again is the first working
+edge. The configuration and tick inputs and ``failed_mask`` are registered at
+the pins too, and below, *p* is the edge that samples them.
+
+Plane monitor
+~~~~~~~~~~~~~
+
+================================= ====== ===== ==========================================================================
+Port                              Dir    Width Function
+================================= ====== ===== ==========================================================================
+``clk``                           in     1     Clock
+``rst_n``                         in     1     Reset, active low
+``event_valid``                   in     1     Event stream of the plane, format as ``eventN_data``
+``event_data``                    in     64
+``event_ready``                   out    1     Registered, low at every reset edge and at the first working edge and high otherwise
+``report_valid``                  out    1     High for one cycle per report, with no backpressure
+``report_data``                   out    32    Path in 7:0, cause in 8 (0 loss ratio, 1 missed heartbeats), zero in 31:9
+``config_write``, ``config_read`` in     1     One-cycle pulses, sampled with ``config_address`` and ``config_wdata``. A write acts at *p+1*
+``config_address``                in     8     Register, as in the plane monitor's register table
+``config_wdata``                  in     32    Write data
+``config_rvalid``                 out    1     High for one cycle from *p+1* to answer a read
+``config_rdata``                  out    32    Read data, loaded at *p+1*
+``epoch_tick``                    in     1     One-cycle pulse that advances the epoch at *p+1*
+``heartbeat_tick``                in     1     One-cycle pulse that advances the heartbeat ages at *p+1*
+``scan_en``                       in     1     Scan shift enable
+``scan_in``, ``scan_out``         in/out 8     Scan chains
+================================= ====== ===== ==========================================================================
+
+Remap engine
+~~~~~~~~~~~~
+
+========================================== ====== ===== ==========================================================================
+Port                                       Dir    Width Function
+========================================== ====== ===== ==========================================================================
+``clk``                                    in     1     Clock
+``rst_n``                                  in     1     Reset, active low, registered at the pin as ``engine_rst_n``
+``lookup_*``, ``insert_*``, ``response_*``              As the top's ports of the same names, which connect to them directly
+``lookup_ready``, ``insert_ready``         out    1     Registered and gated with ``engine_rst_n``, so low from the first reset edge to the first working edge
+``failed_mask``                            in     4     The mask, registered at the pin and loaded into the L3 mask copies at *p+1*
+``config_write``, ``config_read``          in     1     One-cycle pulses, sampled with ``config_address`` and ``config_wdata``. A write acts at *p+1*
+``config_address``                         in     8     Register, as in the remap engine's register table
+``config_wdata``                           in     32    Write data, 10:0 used
+``config_rvalid``                          out    1     High for one cycle to answer a read, from *p+1* or, for PROBE_DATA, once the sweep reaches the entry
+``config_rdata``                           out    32    Read data, loaded with ``config_rvalid``
+``status_valid``                           out    1     High for one cycle at the end of a sweep
+``status_data``                            out    32    Cycles in 15:0, mask swept in 19:16, zero in 31:20
+``scan_en``                                in     1     Scan shift enable
+``scan_in``, ``scan_out``                  in/out 8     Scan chains
+========================================== ====== ===== ==========================================================================

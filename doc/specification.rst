@@ -32,10 +32,13 @@ Clock and reset
 ---------------
 
 All flops are clocked by ``clk``. The top synchronizes ``rst_n`` with a
-two-stage synchronizer and resets its own logic from the synchronizer's
-output. Each monitor gets a registered copy of that reset on its own
-``rst_n`` port and registers it once more inside. The remap engine gets the
-synchronizer's output itself and registers it at its pin, because its reset
+two-stage synchronizer and stretches a reset that the synchronizer shows for
+fewer than three cycles to three. The partitions take their reset one and two
+edges after the top, and a shorter reset would let the top leave reset while a
+partition still shows registers loaded before its own. The top resets its own
+logic from the stretched reset. Each monitor gets a registered copy of it on
+its own ``rst_n`` port and registers it once more inside. The remap engine
+gets the stretched reset itself and registers it at its pin, because its reset
 fans out across the whole range table. Each partition resets synchronously.
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous reset. The top's event skid buffers and event counters are reset
@@ -45,9 +48,10 @@ monitor behind it is in reset.
 There is one clock domain, so the only reset is that of the whole unit, and
 its effect at the ports is stated in the interface document under Reset. We
 call A the first edge at which ``rst_n`` is low at the pin and R the first
-edge at which it is high again, so a pulse that one edge samples has R = A+1.
-Each part of the unit loads its reset values at each of its reset edges and
-works normally from the edge after them:
+edge at which it is high again. A reset that fewer than three edges sample
+(R = A+1 or A+2) acts as if three edges had sampled it, and R is then A+3
+here and in the interface. Each part of the unit loads its reset values at
+each of its reset edges and works normally from the edge after them:
 
 ======================================================= ============ ==================
 Logic                                                   Reset edges  First working edge
@@ -57,14 +61,16 @@ top: event skid buffers and counters; remap engine      A+3 to R+2   R+3
 plane monitors                                          A+4 to R+3   R+4
 ======================================================= ============ ==================
 
-A ready is a register, so at the first reset edge of its logic it still
-shows the value from before, and a transfer at that edge is lost with the
-other requests in flight. From the next edge the logic is in reset, and every
-ready of its ports stays low until it can take a transfer again, at the edge
-after its first working edge. The monitor's own ``event_ready`` falls one edge
-earlier than its logic's reset, so a monitor takes no event at any of its
-reset edges, and it rises for R+5, the edge at which the first event taken by
-the top's skid buffer at R+4 reaches it.
+Every ready is a register gated with the reset that its logic takes
+(``config_ready`` with the top's, each skid buffer's with its monitor's
+registered reset, ``lookup_ready`` and ``insert_ready`` with the engine's
+``engine_rst_n``). So it is low at every reset edge of its logic and at the
+first working edge, and it can take a transfer again at the edge after. A
+transfer at the edge before the first reset edge is discarded with the other
+requests in flight. The monitor's own ``event_ready`` falls one edge earlier
+than its logic's reset, so a monitor takes no event at any of its reset
+edges, and it rises for R+5, the edge at which the first event taken by the
+top's skid buffer at R+4 reaches it.
 
 Plane monitor
 -------------
@@ -102,9 +108,10 @@ heartbeat latch  1      A heartbeat report was sent and no heartbeat has come si
 
 The monitor keeps a 3-bit epoch number, which ``epoch_tick`` advances. Epoch
 slot e holds the counts of the most recent epoch whose number is e. At reset
-and when a path is made active, its epoch age is set to 8, its heartbeat age
-to 0 and both latches are cleared. While a path is inactive its heartbeat age
-stays at 0 and its events have no effect.
+and when a path changes from inactive to active, its epoch age is set to 8,
+its heartbeat age to 0 and both latches are cleared. Writing 1 to an active
+path changes nothing. While a path is inactive its heartbeat age stays at 0
+and its events have no effect.
 
 Pipeline
 ~~~~~~~~
@@ -174,18 +181,22 @@ window that mixes such an epoch with clean ones reads low by the lost excess.
 A crossing of an active path whose loss latch is clear sends a report (cause
 0) and sets the latch at e+7. An acknowledgment that leaves the path not
 crossing clears its loss latch at e+7, and the path may report again later.
+Only an acknowledgment is compared against LOSS and can clear the loss latch,
+and a heartbeat does neither.
 
 Heartbeats
 ~~~~~~~~~~
 
 ``heartbeat_tick`` adds one to the heartbeat age of every active path
 (saturating at 15); a heartbeat or an activation of the path at the same
-edge wins and leaves 0. A
-scanner visits one path a cycle, 0 to 255 in turn. When the visited path is
-active, its heartbeat latch is clear and its heartbeat age is at least
-HB_LIMIT, it sends a report (cause 1) and sets the latch. A loss report at
-E7 takes the report register first, and the scanner then stays on the same
-path for the next cycle. So every path over the limit is reported within 256
+edge wins and leaves 0. A scanner visits one path a cycle, 0 to 255 in turn.
+When the visited path is active, its heartbeat latch is clear and its
+heartbeat age is at least HB_LIMIT, it sends a report (cause 1) and sets the
+latch. A loss report at E7 takes the report register first. The scanner
+stays on its path for the next cycle after every loss report, whether or not
+the path it visits is due. It stands at path 0 while the monitor is in reset,
+so with no loss report since, it visits path (*x* - R - 3) modulo 256 in the
+cycle after edge *x*. So every path over the limit is reported within 256
 cycles plus the number of loss reports in that time.
 
 REARM clears every loss and heartbeat latch at the write edge. A clear wins
@@ -301,14 +312,15 @@ insert accepted at edge *t* when all of these hold:
   earlier insert after edge *t* is written at *t+1* unless a lookup of bank b
   was accepted at *t-1*, and at *t+2* unless one was accepted at *t*. So only
   lookups of bank b accepted at both *t-1* and *t* keep the bank from taking
-  the insert.
+  the insert. A lookup counts for the bank in its handle also when its index
+  names no entry.
 
 Which free slot of the bank is given is not specified. With lookups idle and
 every bank free, consecutive inserts therefore go to banks 0, 1, 2 and so on.
 OCCUPANCY counts an insert accepted at *t* from *t+2* and a release by a
 lookup accepted at *r* from *r+5*.
 
-``insert_ready`` is a register. It is high at edge *t* only when some bank can
+``insert_ready`` is registered. It is high at edge *t* only when some bank can
 take an insert at *t*. It is loaded at *t-1*, so it must allow for an insert
 at *t-1* and for lookups of any bank at *t-1* and *t*. So:
 
@@ -357,7 +369,8 @@ A mask that gains another plane while a sweep runs moves the end mark again,
 so the sweep always ends RANGE_DEPTH/8 cycles after the last gain. Clearing a
 mask bit starts nothing. At the end, the engine sends a status word on
 ``status_valid`` and ``status_data`` (cycles in 15:0, which is RANGE_DEPTH/8,
-and the mask swept in 19:16), and the top turns it into a sweep notification.
+and in 19:16 the mask swept, which is the bank copies' mask during the
+sweep's last visit), and the top turns it into a sweep notification.
 For a sweep that ends at edge *m* + RANGE_DEPTH/8, ``status_valid`` is high in
 the cycle after that edge and the top's sweep status is set at the next one.
 When the queue has room and no higher source writes, the notification is
@@ -398,29 +411,41 @@ At the edge after a report reaches the spine register (*e+9*):
 
 * A report for a path that already has a valid entry in its plane's list, as
   the list stood before that edge, is ignored.
-* Otherwise the report takes a free entry, or the oldest entry when none is
-  free. A loss report (cause 0) is counted at once. A heartbeat report (cause
-  1) is pending.
+* Otherwise the report is written to its plane's next entry in turn, from
+  entry 0 after a reset or a MASK clear of the plane, so it takes a free
+  entry when there is one and otherwise the oldest. A loss report (cause 0)
+  is counted at once. A heartbeat report (cause 1) is pending.
 * An entry is valid for WINDOW cycles after it was written. An entry written
-  at *w* is invalid from *w* when WINDOW is 0, and otherwise it becomes invalid
-  at the first edge *x* at which *x-w* is at least the WINDOW in force at
-  *x-1*. Once invalid, it stays invalid.
+  at *w* is invalid from *w* when the WINDOW in force at *w* is 0, and
+  otherwise it becomes invalid at the first edge *x* at which *x-w* is at
+  least the WINDOW in force at *x-1*. Once invalid, it stays invalid.
 
 A pending entry is resolved once it is HOLD cycles old. Entries are resolved
 one at a time, each in four cycles, so a pending report counts HOLD+4 cycles
 or more after it was written. With no other entry being resolved, an entry
 written at *w* is chosen at the first edge *s* at which *s-1-w* is at least
-the HOLD in force at *s-1*, lowest plane first. The decision reads the other
+the HOLD in force at *s-1*. Of the eligible pending entries of the lowest
+plane, the lowest-numbered is chosen first. The decision reads the other
 planes' lists and the ACTIVE copies as they stand after *s*, and the entry
 becomes counted or endpoint at *s+3*. The next entry can be chosen at *s+4*.
 The resolution is an endpoint failure when the path is active on at least
 one other plane and every other plane on which it is active has a valid
 entry for it. An endpoint failure turns every valid entry
 for that path into the endpoint state and sends an endpoint notification with
-the planes that reported it. Otherwise the entry becomes counted. HOLD covers
-one heartbeat interval and one heartbeat tick, so that a remote endpoint whose
-heartbeats stop on every plane is seen on every plane before any of its
-reports counts.
+the planes that reported it. Otherwise the entry becomes counted. An entry
+that leaves its slot (replaced, cleared or expired) at *s* or *s+1* is not
+decided. From *s+2* its decision stands: an endpoint failure is notified and
+marks the path's other valid entries, and the entry now in the slot keeps its
+own state.
+
+Each plane's scanner stays on its path for every loss report of its plane,
+so two planes' scanners can reach one path up to a lap apart. HOLD must
+therefore cover one heartbeat interval of the remote endpoints, one heartbeat
+tick period (HB_PERIOD) and one scanner lap (256 cycles plus the plane's loss
+reports in that time), so that a remote endpoint whose heartbeats stop on
+every plane is seen on every plane before any of its reports counts. The
+defaults (HOLD 8192, HB_PERIOD 4096) leave 3,840 cycles, less the loss reports
+of a lap, for the remote endpoints' heartbeat interval.
 
 A plane's policy is met when its list holds at least POLICY valid counted
 entries. The policy bit is then set at that same edge (*e+9* for a loss
@@ -468,14 +493,18 @@ first, are:
 6. the endpoint notification,
 7. the dropped-report count, when it is not zero.
 
-Sources 1 to 4 and 7 are status registers that hold their value until
-written, so each needs one reserved word. A report or endpoint word is written
-only when no higher source writes in that cycle and at least six words are
-free. Otherwise it is dropped and counted in DROPPED and in the dropped-report
-count. The dropped count comes last, so it is written in the first cycle with
-no other source. Were it above the report word, its own write would drop the
-report of that cycle and every later one while reports arrive each cycle. The mask
-itself never waits for the queue.
+Sources 1 to 4 and 7 are status registers that hold their value until written.
+A report or endpoint word is written only when no higher source writes in that
+cycle and at least six words are free. Otherwise it is dropped and counted in
+DROPPED and in the dropped-report count. A report word is written at *e+10*
+for the spine registers loaded at *e+8*, and an endpoint notification at *s+4*
+for an entry chosen at *s*, or each is dropped at that edge. The five words
+left when lossy words stop are shared by the status sources, and the dropped
+count may take several of them while reports keep being dropped. The other
+statuses then wait for a free word. The dropped count comes last, so it is
+written in the first cycle with no other source. Were it above the report
+word, its own write would drop the report of that cycle and every later one
+while reports arrive each cycle. The mask itself never waits for the queue.
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
@@ -484,13 +513,20 @@ The decoder hunts for a header, collects the packet's operations, compares the
 check word, and then carries out the operations one at a time on a registered
 configuration bus that reaches the top's registers, each monitor and the remap
 engine. A write takes one cycle. For a check word accepted at edge *c*, the
-first operation is carried out at *W* = *c+2*, and each write one edge after
-the write before it. A write loads the top's own settings at the edge *W*
-that carries it out. A write to a monitor or to the remap engine takes effect
-two edges after the top's settings, because the bus is registered once at the
-top and once at the partition's pins. So a LOSS, HB_LIMIT, ACTIVE or REARM
-write takes effect one edge after a MASK write in the same place of a packet
-would.
+first operation is carried out at *W* = *c+2*, and an operation that follows a
+write one edge after it, unless it is a read that waits as below. After a
+read, the next operation is issued when the read's data reaches the decoder,
+and a write is then carried out at the edge after the data can first be
+written to the queue (the edge of that write when the queue has room). A read
+is carried out no earlier than two edges after the data of the packet's
+previous read is written to the queue, and no earlier than *W+3* after a MASK
+write of its packet carried out at *W*, so that it returns the policy bits and
+the mask that the write produced (loaded at *W+1* and *W+2*). A write loads
+the top's own settings at the edge *W* that carries it out. A write to a
+monitor or to the remap engine takes effect two edges after the top's
+settings, because the bus is registered once at the top and once at the
+partition's pins. So a LOSS, HB_LIMIT, ACTIVE or REARM write takes effect one
+edge after a MASK write in the same place of a packet would.
 
 Each setting of the top takes effect at a fixed edge after *W*. POLICY,
 WINDOW and HOLD reach the aggregator through one more register, so they are in
@@ -510,11 +546,9 @@ MASK          *W+1*: policy bits and lists; monitor q is re-armed at *W+2*
 TIMEOUT       The next packet, whose header cannot be accepted before *W+1*
 ============= ===================================================================================
 
-A read waits for the target's
-``config_rvalid``, which the top registers once more in the spine before the
-decoder takes the data, and then for the read-data source of the queue to be
-free.
-The rules for errors and ``config_ready`` are in the interface document.
+A read waits for the target's ``config_rvalid``, which the top registers
+once more in the spine before the decoder takes the data. The rules for
+errors and ``config_ready`` are in the interface document.
 
 Tick generator
 ~~~~~~~~~~~~~~
@@ -525,7 +559,8 @@ registers to every monitor, so all four see it at one edge. A write of
 EPOCH_PERIOD or HB_PERIOD restarts its counter, so the next tick leaves the
 counter a full new period after the write, whatever the count was before it.
 A period P written at *W* advances the epoch or the heartbeat ages at *W+P+4*
-first.
+first. A tick of the old period due at *W+1* to *W+3* still reaches the
+monitors, and a later one does not.
 
 Size
 ----
