@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
+      "+test=reset_edges",
       "+test=config",
       "+test=sweep",
       "+test=policy",

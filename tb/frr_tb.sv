@@ -15,11 +15,16 @@ module frr_tb;
   localparam int EVENT_TO_COPIES = 12;   // an event at e that meets a policy reaches the L3 copies at e+12
 
   // Reset edges, counted from the first edge A at which rst_n is low at the
-  // pin and the first edge R at which it is high again. The top's ports show
-  // reset one edge before the ports that the skid buffers and the remap
-  // engine drive.
-  localparam int TOP_READY_LOW = 3;       // config_ready and notify_valid low from A+3
-  localparam int UNIT_READY_LOW = 4;      // the other readies and response_valid low from A+4
+  // pin and the first edge R at which it is high again. A pulse that fewer
+  // than three edges sample is held for three, so R is then taken as A+3.
+  // Each ready is low from the first edge at which its logic loads its reset
+  // values, and the top's ports show reset one edge before the ports that
+  // the skid buffers and the remap engine drive.
+  localparam int SHORTEST_RESET = 3;      // edges of the shortest reset inside the unit
+  localparam int TOP_READY_LOW = 2;       // config_ready low from A+2
+  localparam int UNIT_READY_LOW = 3;      // event, lookup and insert readies low from A+3
+  localparam int NOTIFY_LOW = 3;          // notify_valid low from A+3
+  localparam int RESPONSE_LOW = 4;        // response_valid low from A+4
   localparam int TOP_READY_HIGH = 3;      // config_ready high again at R+3
   localparam int UNIT_READY_HIGH = 4;     // event, lookup and insert readies high again at R+4
   localparam int RESET_BURST = 8;         // events per plane waiting for the end of a reset
@@ -109,12 +114,15 @@ module frr_tb;
   int          fail_prints = 0;
   bit          model_live = 1'b0;
   int          assert_cycle = -100;
-  int          release_cycle = -100;
+  int          release_cycle = -100;      // R as the unit takes it
+  int          pin_release_cycle = -100;  // R at the pin
   bit          in_reset = 1'b0;
 
   // Accepted events and configuration words of the last HISTORY_EDGES edges
   bit [3:0]    event_history [HISTORY_EDGES];
   bit          config_history [HISTORY_EDGES];
+  bit          lookup_history [HISTORY_EDGES];
+  bit          insert_history [HISTORY_EDGES];
   bit          record_types = 1'b0;
   bit [3:0]    notify_types [$];
   bit [63:0]   notify_words [$];
@@ -161,6 +169,7 @@ module frr_tb;
   int          response_chance = 100;
   int          notify_chance = 100;
   int          response_high_run = 0;
+  bit          drain_in_reset = 1'b0;     // take response words in reset, unchecked
 
   // OBSERVATION
   bit          response_previous_valid = 1'b0;
@@ -385,7 +394,8 @@ module frr_tb;
         config_data = config_queue[0];
       end
     end
-    response_ready = ready_choice(response_mode, response_chance) && response_flushed;
+    response_ready = ready_choice(response_mode, response_chance) &&
+                     (response_flushed || drain_in_reset && in_reset);
     notify_ready = ready_choice(notify_mode, notify_chance) && notify_flushed;
   endfunction
 
@@ -421,6 +431,8 @@ module frr_tb;
     for (int plane = 0; plane < 4; plane++)
       event_history[k % HISTORY_EDGES][plane] = event_take[plane];
     config_history[k % HISTORY_EDGES] = config_take;
+    lookup_history[k % HISTORY_EDGES] = lookup_take;
+    insert_history[k % HISTORY_EDGES] = insert_take;
     if (notify_take && record_types) begin
       notify_types.push_back(notify_data[63:60]);
       notify_words.push_back(notify_data);
@@ -435,21 +447,20 @@ module frr_tb;
     end
 
     // RESET AT THE PORTS
-    // From the edge after the one at which its logic loads its reset values
-    // to the edge before it may take a transfer again, every port is closed.
-    if (assert_cycle >= 0 && k >= assert_cycle + TOP_READY_LOW &&
-        (in_reset || k < release_cycle + TOP_READY_HIGH)) begin
-      if (readies[6])
+    // From the first edge at which its logic loads its reset values to the
+    // edge before it may take a transfer again, every port is closed.
+    if (assert_cycle >= 0 && (in_reset || k < release_cycle + TOP_READY_HIGH)) begin
+      if (k >= assert_cycle + TOP_READY_LOW && readies[6])
         fail($sformatf("config_ready high at A+%0d, in reset", k - assert_cycle));
-      if (notify_valid !== 1'b0)
+      if (k >= assert_cycle + NOTIFY_LOW && notify_valid !== 1'b0)
         fail($sformatf("notify_valid high at A+%0d, in reset", k - assert_cycle));
     end
-    if (assert_cycle >= 0 && k >= assert_cycle + UNIT_READY_LOW &&
-        (in_reset || k < release_cycle + UNIT_READY_HIGH)) begin
-      for (int port = 0; port < 6; port++)
-        if (readies[port])
-          fail($sformatf("ready output %0d high at A+%0d, in reset", port, k - assert_cycle));
-      if (response_valid !== 1'b0)
+    if (assert_cycle >= 0 && (in_reset || k < release_cycle + UNIT_READY_HIGH)) begin
+      if (k >= assert_cycle + UNIT_READY_LOW)
+        for (int port = 0; port < 6; port++)
+          if (readies[port])
+            fail($sformatf("ready output %0d high at A+%0d, in reset", port, k - assert_cycle));
+      if (k >= assert_cycle + RESPONSE_LOW && response_valid !== 1'b0)
         fail($sformatf("response_valid high at A+%0d, in reset", k - assert_cycle));
     end
     if (!in_reset && k == release_cycle + TOP_READY_HIGH && !readies[6])
@@ -533,9 +544,8 @@ module frr_tb;
               report_arrival[plane][notify_data[10 * plane +: 8]] = k;
       end
 
-      // The model takes this edge. After a short reset it is live before the
-      // ports' last transfers into logic that takes its reset at that same
-      // edge, and those are lost.
+      // The model takes this edge. A transfer at or after the first edge of
+      // a port's reset is already a failure, and is kept from the model.
       for (int plane = 0; plane < 4; plane++) begin
         model.in_event_valid[plane] = event_take[plane] && k >= assert_cycle + UNIT_READY_LOW;
         model.in_event_data[plane] = event_data[plane];
@@ -638,6 +648,9 @@ module frr_tb;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
+    pin_release_cycle = cycle;
+    while (cycle < assert_cycle + SHORTEST_RESET)
+      @(posedge clk);
     release_cycle = cycle;
     in_reset = 1'b0;
     @(negedge clk);
@@ -1158,10 +1171,10 @@ module frr_tb;
       saved.push_back(model.valid_slots[i]);
     reset_assert();
 
-    // Events, inserts and configuration words go on up to A+3, so the ports
-    // still take some at the edges at which their logic loads its reset, and
-    // those are lost with everything in flight. The requests for after the
-    // reset wait from A+4, before the first edge that could take them.
+    // Events, inserts and configuration words go on up to A+2, the last edge
+    // at which the event, lookup and insert ports take a transfer, and are
+    // lost with everything in flight. The requests for after the reset wait
+    // from A+3, before the first edge that could take them.
     fork
       begin
         repeat (low_cycles - 1) @(posedge clk);
@@ -1175,8 +1188,8 @@ module frr_tb;
         post_reset_requests(saved.size() > 0 ? saved[0] : -1);
       end
     join
-    $display("RESET %0d cycles low, events taken at A+3 and then lost: %04b", release_cycle - assert_cycle,
-             event_history[(assert_cycle + 3) % HISTORY_EDGES]);
+    $display("RESET %0d cycles low, events taken at A+2 and then lost: %04b", pin_release_cycle - assert_cycle,
+             event_history[(assert_cycle + 2) % HISTORY_EDGES]);
     wait_cycle(release_cycle + UNIT_READY_HIGH + RESET_BURST + 8);
     check_first_access(saved.size() > 0);
     wait_cycles(40);
@@ -1207,6 +1220,197 @@ module frr_tb;
     reset_case("reset with notify held", 3, 1'b1);
     reset_case("short reset", 2, 1'b0);
     reset_case("reset of one edge", 1, 1'b0);
+  endtask
+
+  // SHORT RESETS AND THE FIRST RESET EDGE
+  // Monitor 2 reports path 126 on any loss, and one report does not meet the
+  // policy.
+  task automatic report_setup();
+    packet_write(0, 8'h04, 8);
+    packet_write(3, 8'h08, 32'h0001_0000);
+    packet_send();
+    config_wait();
+    activate(2, 126, 126);
+  endtask
+
+  // Fails on every notification of the given type recorded since record_types was set
+  function automatic void expect_none(bit [3:0] kind, string what);
+    foreach (notify_words[i])
+      if (notify_words[i][63:60] == kind)
+        fail($sformatf("%s: notification %016x", what, notify_words[i]));
+  endfunction
+
+  // An acknowledgment that reports is accepted at edge e and a reset of
+  // low_cycles edges starts at A = e+offset. The report, loaded in the
+  // monitor before its own reset, must not come out, and the requests that
+  // wait from A+3 are taken at the first edges of the table.
+  task automatic report_across_reset(int low_cycles, int offset);
+    string what = $sformatf("reset of %0d edge(s) at e+%0d", low_cycles, offset);
+    int    accept;
+    section($sformatf("report across a %s", what));
+    report_setup();
+    wait_cycles(10);
+    event_queue_push(2, ack_word(126, 10, 3), 1'b1);
+    wait_marked(2);
+    accept = marked_cycle[2];
+    wait_cycle(accept + offset - 1);
+    notify_words.delete();
+    notify_types.delete();
+    record_types = 1'b1;
+    reset_assert();
+    if (assert_cycle != accept + offset)
+      fail($sformatf("%s: reset reached the pin at e+%0d", what, assert_cycle - accept));
+    fork
+      begin
+        repeat (low_cycles - 1) @(posedge clk);
+        reset_release();
+      end
+      begin
+        wait_cycle(assert_cycle + UNIT_READY_LOW);
+        post_reset_requests(-1);
+      end
+    join
+    wait_cycle(release_cycle + UNIT_READY_HIGH + RESET_BURST + 8);
+    check_first_access(1'b0);
+    quiesce(60);
+    record_types = 1'b0;
+    expect_none(4'd1, $sformatf("report from before a %s", what));
+    expect_none(4'd2, $sformatf("endpoint from before a %s", what));
+
+    // a fresh event reports as usual
+    report_setup();
+    notify_words.delete();
+    notify_types.delete();
+    record_types = 1'b1;
+    monitor_acks(2, 126, 10, 3);
+    wait_cycles(20);
+    record_types = 1'b0;
+    if (notify_words.size() != 1 || notify_words[0] != 64'h1000_0000_27E0_0000)
+      fail($sformatf("after a %s: notifications %p for a lossy acknowledgment, one 1000000027e00000 expected",
+                     what, notify_words));
+    expect_reports(2, 1, $sformatf("REPORTS after a %s and one report", what));
+    section_end();
+  endtask
+
+  // A MASK write starts a sweep, and a one-edge reset lands two edges before
+  // its last rewrite. The sweep is discarded, so it is never notified.
+  task automatic sweep_across_reset();
+    int end_cycle;
+    int start;
+    section("sweep across a one-edge reset");
+    packet_write(0, 8'h07, 32'h800);
+    packet_send();
+    start = cycle;
+    while (!model.sweep_running && cycle < start + 100)
+      @(posedge clk);
+    if (!model.sweep_running)
+      fail("a MASK write of plane 3's policy bit started no sweep");
+    end_cycle = model.sweep_end;
+    wait_cycle(end_cycle - 3);
+    notify_words.delete();
+    notify_types.delete();
+    record_types = 1'b1;
+    reset_assert();
+    reset_release();
+    wait_cycle(end_cycle + 60);
+    record_types = 1'b0;
+    expect_none(4'd4, "sweep from before a one-edge reset two edges before its end");
+
+    // the next sweep is notified
+    notify_words.delete();
+    notify_types.delete();
+    record_types = 1'b1;
+    config_write(0, 8'h07, 32'h800);
+    wait_cycles(model.bank_size + 20);
+    record_types = 1'b0;
+    if (model.sweep_notifications != 1)
+      fail($sformatf("%0d sweep notifications for one sweep after a one-edge reset", model.sweep_notifications));
+    section_end();
+  endtask
+
+  // Fails on every edge from first to last at which history holds a transfer
+  function automatic void expect_closed(string port, bit taken [HISTORY_EDGES], int first, int last);
+    for (int k = first; k <= last; k++)
+      if (taken[k % HISTORY_EDGES])
+        fail($sformatf("%s transfer taken at A+%0d, after its last transfer edge and before R+%0d (R at A+%0d)",
+                       port, k - assert_cycle, last + 1 - release_cycle, release_cycle - assert_cycle));
+  endfunction
+
+  function automatic void expect_taken(string port, bit taken [HISTORY_EDGES], int k, string where);
+    if (!taken[k % HISTORY_EDGES])
+      fail($sformatf("%s transfer not taken at %s with a request valid at every edge", port, where));
+  endfunction
+
+  // Every request is valid at every edge, with ENABLE at its default, the
+  // queues empty and the decoder hunting. No port takes a transfer from the
+  // first edge at which its logic loads its reset values to the first edge
+  // of the table after the reset. Response words are taken through the
+  // reset, because a full response queue would lower lookup_ready and
+  // insert_ready at the first reset edge on its own.
+  task automatic readies_at_reset();
+    bit plane_taken [HISTORY_EDGES];
+    int slot;
+    section("readies at the first reset edge");
+    drain_in_reset = 1'b1;
+    for (int low_cycles = 1; low_cycles <= 6; low_cycles++) begin
+      fill_to(32);
+      lookup_queue.delete();
+      for (int i = 0; i < 24; i++) begin
+        slot = model.valid_slots[i % model.valid_count];
+        lookup_queue.push_back(lookup_word(slot, model.hit_sequence(slot, 1'b1), 1'b0));
+      end
+      for (int i = 0; i < 40; i++)
+        raw_word(32'h0000_0000);
+      for (int plane = 0; plane < 4; plane++) begin
+        auto_paths[plane].delete();
+        event_auto[plane] = 1'b1;
+      end
+      insert_plane = -1;
+      insert_chance = 100;
+      insert_auto = 1'b1;
+      wait_cycles(4);
+      reset_assert();
+      repeat (low_cycles - 1) @(posedge clk);
+      reset_release();
+      wait_cycle(release_cycle + UNIT_READY_HIGH + 1);
+      clear_drivers();
+
+      // configuration port
+      expect_taken("configuration", config_history, assert_cycle + TOP_READY_LOW - 1, "A+1");
+      expect_closed("configuration", config_history, assert_cycle + TOP_READY_LOW,
+                    release_cycle + TOP_READY_HIGH - 1);
+      expect_taken("configuration", config_history, release_cycle + TOP_READY_HIGH, "R+3");
+
+      // event, lookup and insert ports
+      for (int plane = 0; plane < 4; plane++) begin
+        foreach (plane_taken[k])
+          plane_taken[k] = event_history[k][plane];
+        expect_taken($sformatf("event%0d", plane), plane_taken, assert_cycle + UNIT_READY_LOW - 1, "A+2");
+        expect_closed($sformatf("event%0d", plane), plane_taken, assert_cycle + UNIT_READY_LOW,
+                      release_cycle + UNIT_READY_HIGH - 1);
+        expect_taken($sformatf("event%0d", plane), plane_taken, release_cycle + UNIT_READY_HIGH, "R+4");
+      end
+      expect_taken("lookup", lookup_history, assert_cycle + UNIT_READY_LOW - 1, "A+2");
+      expect_closed("lookup", lookup_history, assert_cycle + UNIT_READY_LOW, release_cycle + UNIT_READY_HIGH - 1);
+      expect_taken("lookup", lookup_history, release_cycle + UNIT_READY_HIGH, "R+4");
+      expect_taken("insert", insert_history, assert_cycle + UNIT_READY_LOW - 1, "A+2");
+      expect_closed("insert", insert_history, assert_cycle + UNIT_READY_LOW, release_cycle + UNIT_READY_HIGH - 1);
+      expect_taken("insert", insert_history, release_cycle + UNIT_READY_HIGH, "R+4");
+      $display("RESET %0d edge(s) low: last transfers at A+1 and A+2, first at R+3 and R+4 with R at A+%0d",
+               low_cycles, release_cycle - assert_cycle);
+      wait_cycles(30);
+    end
+    drain_in_reset = 1'b0;
+    section_end();
+  endtask
+
+  task automatic test_reset_edges();
+    max_cycles = 20000;
+    calibrate();
+    report_across_reset(2, 4);
+    report_across_reset(1, 5);
+    sweep_across_reset();
+    readies_at_reset();
   endtask
 
   // CONFIGURATION
@@ -1399,6 +1603,40 @@ module frr_tb;
 
     config_edges();
     config_hold_edge();
+    read_after_write();
+  endtask
+
+  // READ AFTER WRITE
+  // A read behind a write of the same register in one packet returns the
+  // written value. A MASK write that sets a policy bit reads back with that
+  // bit and the mask that the policy bits give.
+  task automatic read_after_write();
+    int        targets [$] = '{0, 0, 0, 0, 0, 0, 0, 3, 3, 3, 3, 5};
+    int        addresses [$] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h00, 8'h07, 8'h08, 8'h09,
+                                 8'h02};
+    bit [31:0] values [$] = '{32'h5, 32'h12_3456, 32'h0A_BCDE, 32'h6, 32'h1234, 32'h4321, 32'h777, 32'hDEAD_BEEF,
+                              32'h8000_0001, 32'h0120_0040, 32'h7, 32'h2A5};
+    section("read after write in one packet");
+    foreach (targets[i]) begin
+      packet_write(targets[i], addresses[i], values[i]);
+      packet_read(targets[i], addresses[i]);
+      packet_send();
+      config_wait();
+      if (model.last_read_value != values[i])
+        fail($sformatf("target %0d register %02x read %08x in the packet that wrote %08x", targets[i],
+                       addresses[i], model.last_read_value, values[i]));
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      config_write(0, 8'h07, 32'hF);
+      packet_write(0, 8'h07, 32'h100 << plane);
+      packet_read(0, 8'h07);
+      packet_send();
+      config_wait();
+      if (model.last_read_value != 32'h11 << plane)
+        fail($sformatf("MASK read %02x in the packet that wrote %03x, %02x expected", model.last_read_value,
+                       32'h100 << plane, 32'h11 << plane));
+    end
+    section_end();
   endtask
 
   // Compares the read-data notifications recorded since record_types was set
@@ -3603,6 +3841,7 @@ module frr_tb;
     case (test_name)
       "workload": test_workload();
       "reset":    test_reset();
+      "reset_edges": test_reset_edges();
       "config":   test_config();
       "sweep":    test_sweep();
       "policy":   test_policy();
