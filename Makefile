@@ -6,13 +6,13 @@ export NUM_CORES ?= 4
 # THREADS OF THE LAYOUT STAGES
 # Placement and routing repeat exactly only at a fixed thread count, so each
 # level's stages run at the count that built the figures the README gives
-# (monitor-20, remap-15t, top-36), whatever NUM_CORES says. The engine's touch
-# and final stages ran on two threads.
+# (monitor-20, remap-17, top-38), whatever NUM_CORES says. The engine's touch
+# and final stages run on two threads.
 FRR_CORES_plane_monitor ?= 4
 FRR_CORES_remap_engine ?= 8
 FRR_CORES_remap_engine_touch ?= 2
 FRR_CORES_remap_engine_final ?= 2
-FRR_CORES_frr_top ?= 6
+FRR_CORES_frr_top ?= 12
 frr_cores = NUM_CORES=$(or $(FRR_CORES_$(1)_$(2)),$(FRR_CORES_$(1)))
 
 STAGE_MAKE = $(MAKE) --no-print-directory -f flow/stage.mk BUILD=$(BUILD)

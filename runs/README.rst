@@ -406,6 +406,20 @@ reached. Record: clock tree and global route of the partitions.
      - 0 (last route)
      - 21,599 / 6,710 (global route)
      - not routed in the session
+   * - remap-17
+     - the flow of ``remap-15t`` from synthesis on the RTL with the ready gates (commit 16ba9be), at 8 threads with 2 for touch and final: global route, detailed route of 10 rounds, threshold-voltage swaps (3,306 cells to SL) and final; whole sign-off run (record: reset edges, the MASK read and the partitions' input checks)
+     - -274.0 (global route), -239.1 (final and sign-off)
+     - -82,159.2 (final)
+     - -35.6 fast (final and sign-off)
+     - not read
+     - 21,599 / 6,487 (final)
+     - 13 router violations, DRC passes
+
+``monitor-20 touch`` was built again from the RTL with the engine and the
+top of commit 16ba9be (its own RTL unchanged, 4 threads): its global route
+and final reports came out with the same figures, and its whole sign-off
+run is again SIGNOFF OPEN on slack alone with the same figures in
+``runs/signoff.csv``. Its views now carry the input check derate.
 
 Stage by stage, on the way to those finals:
 

@@ -1,8 +1,9 @@
 Open items and the attempts on them
 ===================================
 
-Each row of ``signoff/pending`` has a section below with its best figure, as
-the row gives it, and a table of the attempts that the run records describe
+Each row of ``signoff/pending`` has a section below with its best figure,
+the figure of the current build where the row gives another, and a table of
+the attempts that the run records describe
 on that miss, with the figures that those records give. A miss stays in the
 pending list with its best figure and cause once three different,
 well-founded attempts have not closed it, so each section ends with the
@@ -131,6 +132,12 @@ through one net of 26 sinks over 125 um, and 143.2 ps at ``scan_out[1]``.
 Hold is 36.8 ps short at FF on 239 endpoints (``g_bank[2].u_bank.buffer_word[5]``
 into its SRAM's ``wd_in[5]``) and 19.7 ps at SS.
 
+The current build, ``remap-17`` (the same flow on the RTL with the ready
+gates, built again from synthesis), misses setup by 239.1 ps at SS on 1,451
+endpoints, again through ``pair_mask[3][2]``'s long net, now into
+``u_response_queue.g_entry[5].stored_word[3]``, and by 118.0 ps at
+``scan_out[1]``, and hold by 35.6 ps at FF on 87 endpoints and 6.9 ps at SS.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 15 15 16
@@ -200,6 +207,10 @@ SS, the worst 789 ps at ``g_bank[5].u_bank.l1_sequence[30]/SI`` on
 setup path, and 2 pins over the capacitance limit (49.0 fF at
 ``g_bank[6].u_bank.l2_high_less_one[1]/QN`` against 46.08 fF).
 
+The current build, ``remap-17``: 1,565 pins over the slew limit at SS (worst
+876.6 ps at ``g_bank[2].u_bank.l1_sequence[17]/SI`` on ``scan_en``) and 3
+over the capacitance limit.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 15 15 16
@@ -229,6 +240,10 @@ remap_engine:routing
 Best figure, ``remap-15`` after its 10 rounds of detailed routing: 91 router
 violations, 46 of them shorts, most at x 55 to 60 um and y 41 to 46 um
 beside the pins of ``g_bank[1]``'s and ``g_bank[2]``'s SRAMs.
+
+The current build, ``remap-17``: 13 violations after its 10 rounds (9
+shorts, 3 metal spacing, 1 end of line), at the pins of ``g_bank[5]``'s and
+``g_bank[6]``'s SRAMs and at x 47 um, y 42 um. Its DRC run passes.
 
 The table gives the runs that changed the count. Neither was aimed at these
 violations.
@@ -278,12 +293,17 @@ Best figure, ``remap-15``: 10 shorts, VDD and VSS to signal nets among them,
 at the router's violations. The row follows from ``remap_engine:routing``
 and has no attempt of its own.
 
-remap_engine:drc
-----------------
+The current build, ``remap-17``: 2 shorts, VDD and VSS each to signal nets.
 
-Best figure, ``remap-15``: 2 markers of M4.S.2 at (57.66, 42.30) um, at the
-router's violations beside ``g_bank[1]``'s SRAM pins. The row follows from
-``remap_engine:routing`` and has no attempt of its own.
+remap_engine:clocks
+-------------------
+
+Figure, ``remap-17``: port skew 55.4 ps at SS against 42 ps, 3 of 253 port
+registers over, the worst ``g_bank[7].u_bank.l2_high_less_one[5]`` at 342.9
+ps against a mean of 287.5 ps, and 52.7 ps at TT and 51.5 ps at FF.
+``remap-15`` met the limit with the same clock flow (35.8 ps at SS). The
+miss came with the rebuild for the RTL's ready gates, which moved the
+placement. Its cause has not been traced, and no attempt has been made.
 
 frr_top:slack
 -------------
@@ -426,23 +446,15 @@ SIGNOFF OPEN on setup, hold, routing, DRC, LVS and slew. The row follows from
 ``plane_monitor:slack`` and from the engine's rows, and has no attempt of
 its own.
 
-reset_ready_edge
-----------------
-
-Best figure: ``config_ready`` and the event, lookup and insert readies still
-accept a transfer at the first edge at which their logic takes reset (A+2
-and A+3, A the first edge that samples ``rst_n`` low), because each ready is
-a register. Closing it needs each ready gated by the synchronized reset.
-
-The row stands on the frozen RTL. No run record describes an attempt on it.
-
 partition_insertion_match
 -------------------------
 
 Best figure: the plan has both partitions build to one insertion delay,
 matched within 15 ps. The register means of their views are 257.5 ps
 (``monitor-20``) and 292.8 ps (``remap-15``) at the slow corner and 158.9
-and 195.5 ps at the fast one, 35 to 37 ps apart.
+and 195.5 ps at the fast one, 35 to 37 ps apart. The current build's views
+give 257.5 and 277.5 ps (``monitor-20``, ``remap-17``) at the slow corner
+and 158.9 and 181.1 ps at the fast one, 20.0 and 22.2 ps apart.
 
 .. list-table::
    :header-rows: 1
