@@ -767,9 +767,18 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,491 (global route)
      - not routed
+   * - top-38
+     - the flow of ``top-36`` from synthesis on the RTL of commit 16ba9be, on the views of ``monitor-20`` and ``remap-17`` with the input check derate, at 12 threads: global route, detailed route to one violation in 11 rounds, final and GDS, whole sign-off run and flat timing (record: reset edges, the MASK read and the partitions' input checks)
+     - -61.0 (global route), -71.1 (final and sign-off), -237.0 (flat, inside the engine)
+     - -198.8 (final)
+     - -3.2 fast (global route), -52.5 fast (final and sign-off), -40.6 fast at the engine's insert pins (final)
+     - 0
+     - 84,716 / 4,488 (final)
+     - 1 router violation (M3 spacing to VSS)
 
-``top-36`` is the top whose whole sign-off run is recorded; ``frr_top_final.png``
-pictures it. ``top-35``'s run is the one before. The routed ``top-32`` had the first whole run at 4:1, and
+``top-38`` is the top whose whole sign-off run is recorded last;
+``frr_top_final.png`` pictures it. ``top-36`` (release 1.0) and ``top-35``
+had the runs before. The routed ``top-32`` had the first whole run at 4:1, and
 ``frr_top_place.png`` pictures the placed ``top-30``. ``top-22`` met the placement target of
 -42 ps or better.
 Hold and the electrical limits were not read on it. ``top-17`` met the target

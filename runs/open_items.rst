@@ -22,6 +22,12 @@ func), all inside the remap engine, and -22.4 ps of hold (fast, shift) at
 and hold -31.3 ps (fast, func). Every path through the monitors' pins meets
 both checks.
 
+The current build, ``top-38`` with ``monitor-20`` and ``remap-17``: setup
+-237.0 ps (slow, func) inside the engine, hold -9.7 ps (slow, func) between
+two of the aggregator's mirror words, -52.5 ps (fast, func) into the TIMEOUT
+register and -6.5 ps (fast, shift) at ``u_remap``'s insert pins. Through the
+engine's pins setup reads -29.4 ps and hold -12.5 ps (fast, func).
+
 The row follows from two others. The worst paths inside the engine repeat
 the engine's own sign-off run (``remap_engine:slack``), and the hold at the
 engine's lookup pins is the top's hold miss at the fast corner
@@ -316,6 +322,15 @@ is 13.6 ps short at SS (one endpoint, ``gen_plane[2].u_skid.out_valid`` into
 24.6 ps at FF (39 endpoints, ``lookup_data[20]`` into ``u_remap``'s pin, on a
 net that the top holds free of cells), in both modes.
 
+The current build, ``top-38`` (the RTL's mends and the input check derate
+in the partitions' views): setup -71.1 ps at SS (``u_registers.timeout[9]``
+into ``u_registers.return_data[9]``) and hold -52.5 ps at FF
+(``u_decoder.op_wdata[11]`` into ``u_registers.timeout[11]``), both on the
+TIMEOUT register, whose gated clock arrives 127 ps after the register mean
+at SS and 144 ps at FF; at the engine's insert pins hold is -40.6 ps at FF
+in the final stage, with the engine's own OCV now in the pins' checks. The
+cause of the late TIMEOUT clock has not been traced.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 40 17 15 16
@@ -381,6 +396,9 @@ response ports meet the remap engine's pins with no buffer, since the top
 holds those nets free of cells where the ports stand one core margin from
 the engine's pins with no row between.
 
+The current build, ``top-38``: 6 pins over the slew limit at SS (worst
+359.0 ps at ``_37050_/A``) and 1 at FF, and the same 168 unbuffered ports.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 40 17 15 16
@@ -415,6 +433,9 @@ The tree builder's leaf of that gated word at (148.0, 124.2) um drives 6
 registers spread up to 56 um from it. ``top-35`` read 56.0 ps on the same
 floorplan, and ``top-36`` was placed again (record: the top's input port
 paths).
+
+The current build, ``top-38``: the clock slew passes, and port skew at SS
+is 43.2 ps against 42 ps at 39 of 839 port registers.
 
 .. list-table::
    :header-rows: 1

@@ -119,3 +119,71 @@ rounds (``remap-15``: 91), and its touch stage took setup from -326.4 ps to
 -239.1 ps (3,306 cells to SL, 16.4% SLVT). The worst path is again
 ``pair_mask[3][2]``'s long net, now into bank 1's entry planes, with 244 ps
 and 270 ps on two of its buffers.
+
+The top, ``top-38``, was built from synthesis on those views at 12 threads
+(the top's count from now on; ``top-36`` had 6). Its global route read
+-61.0 ps of setup with no overflow, its detailed route stopped at one
+violation after 11 rounds (M3 spacing between VSS and ``net1993`` at
+(27.585, 109.104) um), and its final reads:
+
+=============================== ============ ============
+Final, extracted                ``top-36``   ``top-38``
+=============================== ============ ============
+setup WNS, SS (ps)              -23.4        -71.1
+hold WNS, FF (ps)               -27.7        -52.5
+clock latency mean, SS (ps)     n.r.         442.8
+router violations               0            1
+SLVT share                      18.2%        16.9%
+=============================== ============ ============
+
+Both timing misses are at the TIMEOUT register, whose gated clock arrives
+at 569.6 ps at SS against the register mean of 442.8 ps (408.9 against
+264.5 ps at FF), so the decoder's ``op_wdata`` into ``u_registers.timeout``
+misses hold and ``timeout[9]`` into ``return_data[9]`` misses setup::
+
+  569.6  569.6   clock network delay (propagated)
+         ^ u_registers.timeout[9]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_R)
+  ...
+  -71.1   slack (VIOLATED)
+
+Why the TIMEOUT register's branch came out late has not been traced. Hold
+at the engine's insert pins reads -40.6 ps at FF in the final stage
+(``insert_data[41]``), where ``top-36`` read -24.6 ps at the lookup pins;
+the pins' hold arcs now carry the engine's own OCV (5% of its data and
+clock paths behind each pin), and the nets from the ports stay free of
+cells.
+
+Sign-off and checks
+-------------------
+
+Whole runs (``signoff run signoff/LEVEL.toml -j N --record``):
+
+================ ====================================================
+Level            Verdict
+================ ====================================================
+plane_monitor    SIGNOFF OPEN on slack (hold -4.0 ps at FF)
+remap_engine     SIGNOFF OPEN on routing, lvs, slack, clocks and
+                 electrical, after its pending rows were written for
+                 ``remap-17`` (the first run on the old rows ended FAIL
+                 on drc, whose row no longer matched a miss, and on
+                 clocks)
+frr_top          see below
+================ ====================================================
+
+Flat timing (``make -j4 flat-timing``) on ``top-38`` with ``monitor-20`` and
+``remap-17``:
+
+============= ============ ============ ============ ============
+Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
+============= ============ ============ ============ ============
+slow, func    -237.0       -81,073.2    -9.7         -30.8
+slow, shift   +4,070.1     0.0          +26.6        0.0
+fast, func    -0.1         -0.1         -52.5        -1,431.8
+fast, shift   +4,226.0     0.0          -6.5         -27.1
+============= ============ ============ ============ ============
+
+Through the partitions' pins the monitors meet every slack, and the engine
+reads -29.4 ps of setup (slow, func) and -12.5 ps of hold (fast, func).
+``make targets`` passes all five targets on the three final databases, and
+``make xcheck`` passes on the RTL of commit 16ba9be (its bad case still
+fails on ``config_ready``).

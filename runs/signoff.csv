@@ -49,15 +49,15 @@ remap_engine,bench_lookup_latency,5
 remap_engine,bench_lookup_rate,1
 remap_engine,bench_range_depth,1024
 remap_engine,bench_sweep_cycles,128
-remap_engine,cell_area_um2,6541.23
-remap_engine,core_area_um2,21599.4
-remap_engine,die_area_um2,22036.7
+remap_engine,cell_area_um2,6486.76
+remap_engine,core_area_um2,21572
+remap_engine,die_area_um2,22008.9
 remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
-remap_engine,hold_slack_ns,-0.03681
+remap_engine,hold_slack_ns,-0.035595
 remap_engine,period_ns,0.84
-remap_engine,power_mw,72.7821
-remap_engine,setup_slack_ns,-0.151567
-remap_engine,synth_cells,44658
+remap_engine,power_mw,72.583
+remap_engine,setup_slack_ns,-0.239131
+remap_engine,synth_cells,44417
 remap_engine,timed_endpoints,27156
-remap_engine,wire_length_um,431135
+remap_engine,wire_length_um,440608
