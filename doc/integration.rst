@@ -463,9 +463,9 @@ outside, to the top, and the partition keeps the rest of the cycle. The
 tables are written by ``make budgets`` (``flow/scripts/budgets.tcl``) from
 the hand-off constraints of both modes and the partition's database. The
 register is the one behind the pin, from the timer's fanin or fanout of the
-pin. The committed tables come from the first placed databases of the 4:1
-outline, and ``make handoff`` stops when the final databases give other
-ones.
+pin. The committed tables are those of the final databases (``monitor-20``
+and ``remap-17``), and ``make handoff`` stops when the final databases give
+other ones.
 
 plane_monitor
 ~~~~~~~~~~~~~

@@ -387,6 +387,14 @@ and delay cells is proposed in the record of the top's input port paths and
 has not been built. The scan hold into ``gen_plane[2].u_config_port`` has no
 attempt.
 
+frr_top:routing
+---------------
+
+Figure, ``top-38``: one router violation after 11 rounds of detailed
+routing, M3 spacing between VSS and ``net1993`` at (27.585, 109.104) um.
+``top-36`` routed clean with the same flow at 6 threads. No ECO or further
+round has been run on ``top-38``, so no attempt has been made.
+
 frr_top:electrical
 ------------------
 
@@ -462,8 +470,8 @@ frr_top:levels
 --------------
 
 The top's levels check reads each partition's own whole run. The monitor's
-(``monitor-20``) is SIGNOFF OPEN on hold, and the engine's (``remap-15t``)
-SIGNOFF OPEN on setup, hold, routing, DRC, LVS and slew. The row follows from
+(``monitor-20``) is SIGNOFF OPEN on hold, and the engine's (``remap-17``)
+SIGNOFF OPEN on setup, hold, routing, LVS, port skew and slew. The row follows from
 ``plane_monitor:slack`` and from the engine's rows, and has no attempt of
 its own.
 

@@ -167,7 +167,11 @@ remap_engine     SIGNOFF OPEN on routing, lvs, slack, clocks and
                  ``remap-17`` (the first run on the old rows ended FAIL
                  on drc, whose row no longer matched a miss, and on
                  clocks)
-frr_top          see below
+frr_top          SIGNOFF FAIL on routing, whose one violation had no
+                 row when the run started (the row is now listed), and
+                 OPEN on slack, clocks, electrical and levels; DRC (the
+                 deck on 177 of the die's 885 windows), LVS, IR, equiv,
+                 gatesim, bench and mutants pass, power 186.9 mW
 ================ ====================================================
 
 Flat timing (``make -j4 flat-timing``) on ``top-38`` with ``monitor-20`` and
@@ -184,6 +188,8 @@ fast, shift   +4,226.0     0.0          -6.5         -27.1
 
 Through the partitions' pins the monitors meet every slack, and the engine
 reads -29.4 ps of setup (slow, func) and -12.5 ps of hold (fast, func).
-``make targets`` passes all five targets on the three final databases, and
+``make targets`` passes all five targets on the three final databases,
+``make scan-sim`` shifts every chain of every level on their final netlists
+(8 chains each, 1,300, 1,976 and 6,824 shift cycles), and
 ``make xcheck`` passes on the RTL of commit 16ba9be (its bad case still
 fails on ``config_ready``).

@@ -7,20 +7,20 @@ frr_top,bench_lookup_latency,5
 frr_top,bench_lookup_rate,1
 frr_top,bench_range_depth,1024
 frr_top,bench_sweep_cycles,128
-frr_top,cell_area_um2,4526.26
+frr_top,cell_area_um2,4487.75
 frr_top,core_area_um2,83931.2
 frr_top,die_area_um2,84715.9
 frr_top,excepted_endpoints,2
 frr_top,exceptions,6
-frr_top,hold_slack_ns,-0.024638
+frr_top,hold_slack_ns,-0.052456
 frr_top,max_delays_ns,6.504
 frr_top,period_ns,0.84
-frr_top,power_mw,260.125
-frr_top,setup_slack_ns,-0.026544
+frr_top,power_mw,186.895
+frr_top,setup_slack_ns,-0.071071
 frr_top,sweep_cycles_per_entry,0.125
-frr_top,synth_cells,22714
-frr_top,timed_endpoints,20287
-frr_top,wire_length_um,435899
+frr_top,synth_cells,22892
+frr_top,timed_endpoints,20307
+frr_top,wire_length_um,432494
 plane_monitor,bench_cycles,7528
 plane_monitor,bench_detect_latency,12
 plane_monitor,bench_event_rate,1
