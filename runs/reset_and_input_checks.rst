@@ -174,6 +174,10 @@ frr_top          SIGNOFF FAIL on routing, whose one violation had no
                  gatesim, bench and mutants pass, power 186.9 mW
 ================ ====================================================
 
+A run of the top's routing, slack, clocks, electrical and levels checks
+alone on the rows as now listed (``--only``, a folder of its own) ended
+with all five OPEN.
+
 Flat timing (``make -j4 flat-timing``) on ``top-38`` with ``monitor-20`` and
 ``remap-17``:
 
