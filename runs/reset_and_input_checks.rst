@@ -197,3 +197,8 @@ reads -29.4 ps of setup (slow, func) and -12.5 ps of hold (fast, func).
 (8 chains each, 1,300, 1,976 and 6,824 shift cycles), and
 ``make xcheck`` passes on the RTL of commit 16ba9be (its bad case still
 fails on ``config_ready``).
+``make handoff`` on these databases passes its view check (0 failures over
+the three levels) and its GDS check, with 59 files listed, after ``make
+budgets`` wrote the engine's budget table from ``remap-17``'s final database
+(its pins stand 0.384 um west of ``remap-15``'s, and its readies read as
+``engine_rst_n`` with their ready registers).
