@@ -200,5 +200,5 @@ fails on ``config_ready``).
 ``make handoff`` on these databases passes its view check (0 failures over
 the three levels) and its GDS check, with 59 files listed, after ``make
 budgets`` wrote the engine's budget table from ``remap-17``'s final database
-(its pins stand 0.384 um west of ``remap-15``'s, and its readies read as
+(its pins stand 0.048 to 0.384 um west of ``remap-15``'s, and its readies read as
 ``engine_rst_n`` with their ready registers).
