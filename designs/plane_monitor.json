@@ -38,6 +38,7 @@
       "rtl/remap_config.sv",
       "rtl/remap_response_queue.sv",
       "rtl/remap_sweep.sv",
+      "rtl/remap_mask_copy.sv",
       "rtl/remap_engine.sv",
       "rtl/top_active_mirror.sv",
       "rtl/top_endpoint_resolver.sv",

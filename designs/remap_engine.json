@@ -12,6 +12,7 @@
     "rtl/remap_config.sv",
     "rtl/remap_response_queue.sv",
     "rtl/remap_sweep.sv",
+    "rtl/remap_mask_copy.sv",
     "rtl/remap_engine.sv"
   ],
   "inc": [],

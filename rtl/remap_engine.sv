@@ -44,8 +44,8 @@ module remap_engine #(
 
   // RESET REGISTER
   // The reset is registered at the south pins like every other port, because
-  // it fans out to the whole table. The top feeds this pin from its
-  // synchronizer, so the engine still leaves reset one edge after the top.
+  // it fans out to the whole table. The top feeds this pin from its held
+  // reset, so the engine still leaves reset one edge after the top.
   logic engine_rst_n;
 
   always_ff @(posedge clk) begin
@@ -54,7 +54,8 @@ module remap_engine #(
 
   // MASK COPIES
   // The input register sits at the south pins. The copies beside the four
-  // bank pairs and at the centre all load from it at the same edge.
+  // bank pairs and at the centre all load from it at the same edge. Each copy
+  // is an instance of its own, which synthesis keeps apart (remap_mask_copy).
   logic [3:0] mask_input;
   logic [3:0] pair_mask [4];
   logic [3:0] centre_mask;
@@ -62,18 +63,26 @@ module remap_engine #(
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin
       mask_input <= 4'd0;
-      centre_mask <= 4'd0;
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_mask[pair] <= 4'd0;
-      end
     end else begin
       mask_input <= failed_mask;
-      centre_mask <= mask_input;
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_mask[pair] <= mask_input;
-      end
     end
   end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_mask
+    remap_mask_copy u_copy (
+      .clk        (clk),
+      .rst_n      (engine_rst_n),
+      .mask_input (mask_input),
+      .mask       (pair_mask[pair])
+    );
+  end
+
+  remap_mask_copy u_centre_mask (
+    .clk        (clk),
+    .rst_n      (engine_rst_n),
+    .mask_input (mask_input),
+    .mask       (centre_mask)
+  );
 
   // LOOKUP CENTRE
   logic [7:0]       lookup_select;
