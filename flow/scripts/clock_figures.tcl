@@ -1,7 +1,11 @@
 # REGISTERS AND PORT REGISTERS
 # A port register is one whose D pin an input port reaches through gates, or
-# whose output reaches an output port through gates. The clock, the scan
-# ports and scan_en are left out, as sign-off leaves them out of port paths.
+# whose output reaches an output port through gates. The clock and scan_en
+# are left out. Sign-off counts the scan chains' ends as port registers in
+# every mode: the last register of a chain drives its scan_out port through
+# buffers alone, and the first takes its scan_in port at its SI pin. Left
+# out here, the chain ends of remap-17 went unbalanced and stood up to 60 ps
+# from the register mean, against sign-off's 42 ps.
 proc clocked_register {inst} {
   return [regexp {^(SDFH|DFFH|DHL|DLL)} [[$inst getMaster] getName]]
 }
@@ -16,7 +20,7 @@ proc port_registers {} {
   set found {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name in {clk scan_en} || [string match scan_* $name]} {
+    if {$name in {clk scan_en}} {
       continue
     }
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
@@ -35,7 +39,7 @@ proc port_registers {} {
         }
         set inst [$iterm getInst]
         if {[clocked_register $inst]} {
-          if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+          if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
             dict set found [$inst getName] 1
           }
           continue

@@ -92,6 +92,133 @@ proc swap_pass {entries vt done keep} {
   return $count
 }
 
+# CLOCK LEAVES OF EARLY PORT REGISTERS
+# Sign-off holds every port register within 42 ps of the register mean. The
+# global route stage moves a port register more than FRR_PORT_SKEW_TOLERANCE
+# from the mean to another leaf of its own branch, but a scan chain's end on
+# a gated branch that comes early throughout has no later leaf to go to. The
+# clock buffers above such a register, from its leaf up to its gate, then go
+# one by one to a slower view, L and then R, which keeps every wire, as long
+# as no register below the buffer comes more than the tolerance after the
+# mean and the worst setup and hold slack at those registers stay met or no
+# worse than before. The flow's margins are not asked here: on remap-18's
+# global route one leaf that needed the swap left hold at +8.2 ps against
+# +9.4 ps. No register is sped up here, since the clock buffers are SL
+# already.
+source [file dirname [info script]]/clock_figures.tcl
+set tolerance $::env(FRR_PORT_SKEW_TOLERANCE)
+set register_names {}
+foreach inst [$block getInsts] {
+  if {[clocked_register $inst]} {
+    lappend register_names [$inst getName]
+  }
+}
+proc register_means {} {
+  lassign [arrival_figures $::register_names slow] slow
+  lassign [arrival_figures $::register_names fast] fast
+  return [list $slow $fast]
+}
+# Arrival of a register's clock from the mean, late at the slow corner and
+# early at the fast one
+proc from_mean {name means} {
+  lassign $means slow fast
+  lassign [arrival_figures [list $name] slow] late
+  lassign [arrival_figures [list $name] fast] early
+  return [list [expr {$late - $slow}] [expr {$early - $fast}]]
+}
+proc leaf_slacks {registers} {
+  set setup inf
+  set hold inf
+  foreach name $registers {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  return [list $setup $hold]
+}
+# The clock buffers above a register, from its leaf up to its gate or port
+proc clock_buffers {name} {
+  set buffers {}
+  set net [[[$::block findInst $name] findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $buffers
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+# The registers that a clock buffer drives, through other buffers
+proc registers_below {buffer} {
+  set found {}
+  set todo [list [[$buffer findITerm Y] getNet]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[clocked_register $inst]} {
+        lappend found [$inst getName]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+set slower_leaves 0
+foreach name [port_registers] {
+  set means [register_means]
+  lassign [from_mean $name $means] late early
+  foreach buffer [clock_buffers $name] {
+    if {min($late, $early) >= -$tolerance} {
+      break
+    }
+    set below [registers_below $buffer]
+    lassign [leaf_slacks $below] setup_before hold_before
+    set views [lrange {SL L R} [expr {[lsearch {SL L R} [vt_of $buffer]] + 1}] end]
+    foreach vt $views {
+      if {[vt_master $buffer $vt] eq ""} {
+        break
+      }
+      set old [swap_to $buffer [vt_master $buffer $vt]]
+      set means [register_means]
+      set late_worst -inf
+      foreach sink $below {
+        lassign [from_mean $sink $means] sink_late sink_early
+        set late_worst [expr {max($late_worst, $sink_late, $sink_early)}]
+      }
+      lassign [leaf_slacks $below] setup_after hold_after
+      if {$late_worst > $tolerance
+          || $setup_after < min($setup_before, 0)
+          || $hold_after < min($hold_before, 0)} {
+        replace_cell [$buffer getName] [$old getName]
+        puts [format "TOUCH clock buffer %s to %s taken back: a register below %+.1f ps from the mean, setup %.1f ps (%.1f before), hold %.1f ps (%.1f before)" \
+          [$buffer getName] $vt $late_worst $setup_after $setup_before $hold_after $hold_before]
+        break
+      }
+      incr slower_leaves
+      lassign [from_mean $name $means] late early
+      puts [format "TOUCH clock buffer %s to %s (%d registers below): %s at %+.1f ps (slow) and %+.1f ps (fast) from the register mean" \
+        [$buffer getName] $vt [llength $below] $name $late $early]
+      if {min($late, $early) >= -$tolerance} {
+        break
+      }
+    }
+  }
+}
+puts "TOUCH $slower_leaves clock buffer swaps for early port registers"
+
 # SETUP
 # Each cell on a path under the margin goes to SL, the fastest view, unless
 # that takes the hold through it under the hold margin. Paths go stale with
