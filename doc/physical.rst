@@ -24,7 +24,9 @@ database, so a stage runs again only when the content of an input changes.
    * - synth
      - ORFS ``synth``
      - Slow corner (``CORNER = WC``), LVT, RVT and SLVT, ``SYNTH_ARGS = -noabc``,
-       no adder map, DFFHQx4 kept out of mapping because it has no scan twin
+       no adder map, DFFHQx4 kept out of mapping because it has no scan twin;
+       synthesis merges equal registers, so the remap engine's mask copies
+       are each a kept module of their own (``remap_mask_copy``)
    * - floorplan
      - ``floorplan.tcl``
      - Core from the cell area, macros, keep-out strips, pins, taps
@@ -54,8 +56,10 @@ database, so a stage runs again only when the content of an input changes.
    * - global_route
      - ``global_route.tcl``
      - Global route (clock nets on M4 and M5), registers over the clock
-       slew limit and port registers more than 20 ps from the mean of all
-       registers at either corner moved to nearby leaves of their own branch
+       slew limit and port registers (each scan chain's first and last
+       register among them, as sign-off counts them) more than 20 ps from
+       the mean of all registers at either corner moved to nearby leaves of
+       their own branch
        (at most 16 sinks a leaf) and every net routed again, repair on
        routed wires, then a second whole route, antenna check; the remap
        engine repairs design on the placement estimate and routes every
@@ -66,7 +70,7 @@ database, so a stage runs again only when the content of an input changes.
    * - detail_route
      - ``detail_route.tcl``
      - Detailed route at a fixed seed (10 rounds in the remap engine, 32 in
-       the monitor, up to the round numbered 12 in the top), antenna check
+       the monitor, up to the round numbered 20 in the top), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, delay cells at the D pins of input port

@@ -6,13 +6,18 @@
 # top logic that belongs to no group then has only the ends of the spine.
 source [file dirname [info script]]/../scripts/hold_box.tcl
 
+# Every pattern, of members and of exceptions, must match some instance: a
+# pattern that matched nothing left the TIMEOUT register's clock gate out of
+# the west region on top-38, 400 um from its registers.
 proc hold_in_region {name box patterns {except {}}} {
   set block [ord::get_db_block]
   set members {}
+  set matched [dict create]
   foreach inst [$block getInsts] {
     set excluded 0
     foreach pattern $except {
       if {[string match $pattern [$inst getName]]} {
+        dict set matched $pattern 1
         set excluded 1
         break
       }
@@ -22,13 +27,16 @@ proc hold_in_region {name box patterns {except {}}} {
     }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
+        dict set matched $pattern 1
         lappend members $inst
         break
       }
     }
   }
-  if {$members eq {}} {
-    error "region $name has no member among $patterns"
+  foreach pattern [concat $patterns $except] {
+    if {![dict exists $matched $pattern]} {
+      error "region $name: pattern $pattern matches no instance"
+    }
   }
   hold_in_box $name $box $members
   return $members
@@ -87,7 +95,8 @@ set west_group {u_decoder.* u_notify.*}
 # config_valid to u_decoder.remaining[12]). The register stands with the
 # decoder with its clock gate; its read crosses to the spine from one
 # register to the next.
-set west_registers {u_registers.timeout* u_registers.gen_setting_gate\[4\].*}
+# Instance names hold a backslash before each bracket.
+set west_registers [list {u_registers.timeout*} {u_registers.gen_setting_gate\\\[4\\\].*}]
 lappend west_group {*}$west_registers
 if {$centre_box ne $spine_box} {
   # The spine's rows are divided. The twelve rows next to the monitors

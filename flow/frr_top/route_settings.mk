@@ -17,8 +17,10 @@ export FRR_TRUNK_STAGES = 10
 # The top's route fell from 3,413 violations after the round numbered 3 to
 # 278 after the round numbered 4 (top-32) and stopped there, at the end
 # that the shared settings give it. The router now goes on to the round
-# numbered 12, and stops before that once no violation is left.
-export FRR_DRT_END_ITER = 12
+# numbered 20, and stops before that once no violation is left. top-38
+# stopped at the round numbered 12 with one M3 spacing violation that its
+# last four rounds had left, at 18 s a round.
+export FRR_DRT_END_ITER = 20
 
 # Stages of the trunk's buffer in series beside each partition's clock tap,
 # so that a partition whose registers come earlier than another's can hang
