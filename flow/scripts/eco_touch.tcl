@@ -100,11 +100,15 @@ proc swap_pass {entries vt done keep} {
 # clock buffers above such a register, from its leaf up to its gate, then go
 # one by one to a slower view, L and then R, which keeps every wire, as long
 # as no register below the buffer comes more than the tolerance after the
-# mean and the worst setup and hold slack at those registers stay met or no
-# worse than before. The flow's margins are not asked here: on remap-18's
-# global route one leaf that needed the swap left hold at +8.2 ps against
-# +9.4 ps. No register is sped up here, since the clock buffers are SL
-# already.
+# mean, the worst hold slack at those registers stays met or no worse than
+# before, and their worst setup slack stays above the block's worst. The
+# flow's margins are not asked here: on remap-18's global route one leaf that
+# needed the swap left hold at +8.2 ps against +9.4 ps. Setup is held to the
+# block's worst and not to the branch's own, since a late launch is what
+# the swap makes: on remap-18's detailed route the one swap that brought
+# g_bank[5]'s l1_sequence[17] within the limit took its branch from -8.9 to
+# -12.2 ps, with the block at -129.0 ps. No register is sped up here, since the
+# clock buffers are SL already.
 source [file dirname [info script]]/clock_figures.tcl
 set tolerance $::env(FRR_PORT_SKEW_TOLERANCE)
 set register_names {}
@@ -186,6 +190,7 @@ foreach name [port_registers] {
     }
     set below [registers_below $buffer]
     lassign [leaf_slacks $below] setup_before hold_before
+    set block_setup [sta::worst_slack -max -corner slow]
     set views [lrange {SL L R} [expr {[lsearch {SL L R} [vt_of $buffer]] + 1}] end]
     foreach vt $views {
       if {[vt_master $buffer $vt] eq ""} {
@@ -200,7 +205,7 @@ foreach name [port_registers] {
       }
       lassign [leaf_slacks $below] setup_after hold_after
       if {$late_worst > $tolerance
-          || $setup_after < min($setup_before, 0)
+          || $setup_after < min($setup_before, $block_setup, 0)
           || $hold_after < min($hold_before, 0)} {
         replace_cell [$buffer getName] [$old getName]
         puts [format "TOUCH clock buffer %s to %s taken back: a register below %+.1f ps from the mean, setup %.1f ps (%.1f before), hold %.1f ps (%.1f before)" \
