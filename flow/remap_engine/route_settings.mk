@@ -16,9 +16,9 @@ export FRR_GRT_REPAIR = placement
 
 # DETAILED ROUTE
 # remap-10's detailed route took 6,240 s on 8 threads, most of it in rounds
-# on its last few violations, and the ECO routes every signal net again. Ten
-# rounds leave the wires that the ECO extracts.
-export FRR_ROUTE_END_ITER = 10
+# on its last few violations. remap-18 still had 37 violations after ten
+# rounds, at the pins of bank 1's SRAM, and 3 after twenty (3,583 s).
+export FRR_ROUTE_END_ITER = 20
 # The ECO's own route stops after 20 rounds, so that the ECO takes about an
 # hour on 8 threads. Violations left then stand in the routing check.
 export FRR_DRT_END_ITER = 20
