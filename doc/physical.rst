@@ -69,8 +69,8 @@ database, so a stage runs again only when the content of an input changes.
        nets that they change
    * - detail_route
      - ``detail_route.tcl``
-     - Detailed route at a fixed seed (10 rounds in the remap engine, 32 in
-       the monitor, up to the round numbered 20 in the top), antenna check
+     - Detailed route at a fixed seed (up to the round numbered 20 in the
+       remap engine and the top, 32 rounds in the monitor), antenna check
    * - eco
      - ``eco.tcl``
      - Repair on extracted wires, delay cells at the D pins of input port
@@ -79,8 +79,11 @@ database, so a stage runs again only when the content of an input changes.
        rounds in the engine)
    * - touch
      - ``eco_touch.tcl``
-     - Threshold-voltage swaps alone on extracted wires: cells on setup
-       paths under the margin to SL, cells on input-port hold paths to R;
+     - Threshold-voltage swaps alone on extracted wires: clock buffers
+       above a port register more than 20 ps early to L or R, as long as
+       no register below comes 20 ps late, hold there gets no worse and
+       setup stays above the block's worst; cells on setup paths under the
+       margin to SL, cells on input-port hold paths to R;
        no cell moves and no wire changes; the monitor's touch takes the
        ECO's database and the remap engine's the detailed route's, since
        the ECO's route does not converge on the engine
