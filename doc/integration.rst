@@ -464,7 +464,7 @@ tables are written by ``make budgets`` (``flow/scripts/budgets.tcl``) from
 the hand-off constraints of both modes and the partition's database. The
 register is the one behind the pin, from the timer's fanin or fanout of the
 pin. The committed tables are those of the final databases (``monitor-20``
-and ``remap-17``), and ``make handoff`` stops when the final databases give
+and ``remap-18``), and ``make handoff`` stops when the final databases give
 other ones.
 
 plane_monitor
