@@ -414,12 +414,23 @@ reached. Record: clock tree and global route of the partitions.
      - not read
      - 21,599 / 6,487 (final)
      - 13 router violations, DRC passes
+   * - remap-18
+     - the flow of ``remap-17`` from synthesis with the five mask copies kept apart, the scan chains' ends among the port registers and the touch stage's clock leaf swaps, at 8 threads with 2 for touch and final: global route, detailed route to the round numbered 20, threshold-voltage swaps (199 cells to SL, 6 clock buffers slowed) and final; whole sign-off run, SIGNOFF OPEN on routing, LVS, slack, electrical and IR (record: the mask copies, the scan chain ends and the TIMEOUT clock gate)
+     - -84.6 (global route), -53.9 (final and sign-off)
+     - -209.9 (final)
+     - -9.8 fast (global route), -3.9 fast (final), -14.0 fast (sign-off)
+     - 21 (last route)
+     - 21,517 / 6,439 (final)
+     - 3 router violations, DRC passes
 
 ``monitor-20 touch`` was built again from the RTL with the engine and the
 top of commit 16ba9be (its own RTL unchanged, 4 threads): its global route
 and final reports came out with the same figures, and its whole sign-off
 run is again SIGNOFF OPEN on slack alone with the same figures in
-``runs/signoff.csv``. Its views now carry the input check derate.
+``runs/signoff.csv``. Its views now carry the input check derate. It was
+built once more from the RTL beside ``remap-18`` and ``top-39``, and its
+whole sign-off run again reads SIGNOFF OPEN on slack alone, with setup
++3.2 ps and hold -4.0 ps.
 
 Stage by stage, on the way to those finals:
 
@@ -775,9 +786,17 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,488 (final)
      - 1 router violation (M3 spacing to VSS)
+   * - top-39
+     - the flow of ``top-38`` from synthesis on the RTL of commit 77ed19f with the TIMEOUT clock gate held in the west region, on the views of ``monitor-20`` and ``remap-18``, at 12 threads: global route, detailed route to no violation in the round numbered 16, final and GDS, whole sign-off run, SIGNOFF OPEN on slack, electrical, clocks and levels, and flat timing (record: the mask copies, the scan chain ends and the TIMEOUT clock gate)
+     - -42.8 (global route), -22.8 (final and sign-off), -53.9 (flat, inside the engine)
+     - -161.0 (final)
+     - +10.0 fast (global route), -14.3 fast (final), -12.9 fast at the engine's pins (sign-off), -3.8 fast (flat)
+     - 0
+     - 84,716 / 4,478 (final)
+     - no router violation, DRC and LVS pass
 
-``top-38`` is the top whose whole sign-off run is recorded last;
-``frr_top_final.png`` pictures it. ``top-36`` (release 1.0) and ``top-35``
+``top-39`` is the top whose whole sign-off run is recorded last;
+``frr_top_final.png`` pictures it. ``top-38`` had the run before it. ``top-36`` (release 1.0) and ``top-35``
 had the runs before. The routed ``top-32`` had the first whole run at 4:1, and
 ``frr_top_place.png`` pictures the placed ``top-30``. ``top-22`` met the placement target of
 -42 ps or better.

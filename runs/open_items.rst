@@ -1,9 +1,9 @@
 Open items and the attempts on them
 ===================================
 
-Each row of ``signoff/pending`` has a section below with its best figure,
-the figure of the current build where the row gives another, and a table of
-the attempts that the run records describe
+Each row of ``signoff/pending`` has a section below with the figure of the
+layout handed over, the best figure where an earlier layout did better, and
+a table of the attempts that the run records describe
 on that miss, with the figures that those records give. A miss stays in the
 pending list with its best figure and cause once three different,
 well-founded attempts have not closed it, so each section ends with the
@@ -15,24 +15,18 @@ and count no attempts of their own.
 flat_timing
 -----------
 
-Best figure, on ``top-36`` with ``monitor-20`` and ``remap-15t``: setup
--151.6 ps (slow, func) and hold -18.2 ps (slow, func) and -36.3 ps (fast,
-func), all inside the remap engine, and -22.4 ps of hold (fast, shift) at
-``u_remap``'s lookup pins. Through the engine's pins setup reads -12.7 ps
-and hold -31.3 ps (fast, func). Every path through the monitors' pins meets
-both checks.
+Handed over, ``top-39`` with ``monitor-20`` and ``remap-18``: setup -53.9 ps
+(slow, func) inside the remap engine, its own worst path into
+``g_bank[2].u_bank.sweep_plane[0]``, and hold -3.8 ps (fast, func) between
+two of the aggregator's mirror words. Every other corner and mode meets
+both checks, and every path through the partitions' pins meets them too
+(``u_remap``'s worst +41.0 ps of setup, slow, and +0.9 ps of hold, fast).
+This is the best figure.
 
-The current build, ``top-38`` with ``monitor-20`` and ``remap-17``: setup
--237.0 ps (slow, func) inside the engine, hold -9.7 ps (slow, func) between
-two of the aggregator's mirror words, -52.5 ps (fast, func) into the TIMEOUT
-register and -6.5 ps (fast, shift) at ``u_remap``'s insert pins. Through the
-engine's pins setup reads -29.4 ps and hold -12.5 ps (fast, func).
-
-The row follows from two others. The worst paths inside the engine repeat
-the engine's own sign-off run (``remap_engine:slack``), and the hold at the
-engine's lookup pins is the top's hold miss at the fast corner
-(``frr_top:slack``). The table gives the runs that moved the flat figures on
-the 4:1 levels.
+The row follows from two others: the setup repeats the engine's own
+sign-off run (``remap_engine:slack``) and the hold the top's own logic
+(``frr_top:slack``). The table gives the runs that moved the flat figures
+on the 4:1 levels.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +53,16 @@ the 4:1 levels.
      - -151.6 ps setup, -12.7 ps setup and -31.3 ps hold at ``u_remap``'s
        pins
      - flat timing across the levels
+   * - ``top-39``
+     - The engine's mask copies kept apart and the TIMEOUT clock gate held
+       with its registers (``remap-18``, ``top-39``)
+     - ``top-38``: -237.0 ps setup, -52.5 ps hold (fast)
+     - -53.9 ps setup, -3.8 ps hold (fast)
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
 No attempt is aimed at this row alone. Its figures move with the engine's
-own slack and with the top's hold at the engine's lookup pins, whose
-attempts are counted under those rows.
+own slack and with the top's hold, whose attempts are counted under those
+rows.
 
 plane_monitor:slack
 -------------------
@@ -131,18 +131,14 @@ leave setup under the margin.
 remap_engine:slack
 ------------------
 
-Best figure, routed ``remap-15`` at 4:1 with threshold-voltage swaps on its
-detailed route (``remap-15t``, no ECO): setup 151.6 ps short at SS on 752
-endpoints, worst ``pair_mask[3][2]`` into ``u_response_queue.output_word[3]``
-through one net of 26 sinks over 125 um, and 143.2 ps at ``scan_out[1]``.
-Hold is 36.8 ps short at FF on 239 endpoints (``g_bank[2].u_bank.buffer_word[5]``
-into its SRAM's ``wd_in[5]``) and 19.7 ps at SS.
-
-The current build, ``remap-17`` (the same flow on the RTL with the ready
-gates, built again from synthesis), misses setup by 239.1 ps at SS on 1,451
-endpoints, again through ``pair_mask[3][2]``'s long net, now into
-``u_response_queue.g_entry[5].stored_word[3]``, and by 118.0 ps at
-``scan_out[1]``, and hold by 35.6 ps at FF on 87 endpoints and 6.9 ps at SS.
+Handed over, routed ``remap-18`` at 4:1 (detailed route to the round
+numbered 20, threshold-voltage swaps on it, no ECO): setup 53.9 ps short at
+SS on 8 endpoints, worst ``g_bank[2].u_bank.sweep_next[0]`` into
+``g_bank[2].u_bank.sweep_plane[0]`` through ``place11739``, a buffer of 47
+sinks and 58.5 fF, after which the next gate's output comes 391.6 ps later.
+Hold is 14.0 ps short at FF on 2 endpoints (``scan_in[0]`` into
+``g_bank[0].u_bank.l1_sequence[20]/SI``, the first register of its chain)
+and 0.8 ps at TT. This is the best figure.
 
 .. list-table::
    :header-rows: 1
@@ -197,25 +193,29 @@ endpoints, again through ``pair_mask[3][2]``'s long net, now into
        registers up to +52.6 ps from the mean, not routed further, not
        landed
      - the remap engine's repair after routing
+   * - ``remap-18``
+     - The five mask copies as instances of a module that synthesis keeps
+       apart, since Yosys had merged them into one register whose net
+       crossed the engine, and the detailed route to the round numbered 20
+     - ``remap-17``: -239.1 ps setup (1,451 endpoints), -35.6 ps hold
+     - -53.9 ps setup (8 endpoints), -14.0 ps hold
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-Five different attempts are recorded. The best routed figure is
-``remap-15t``'s, and ``remap-16``'s better setup is a global route figure
-that no detailed route has confirmed. No attempt on the hold miss at
-``g_bank[2]``'s SRAM input is recorded (the swaps to R act on input port
-hold paths only), and none on ``scan_out[1]``.
+Six different attempts are recorded, and ``remap-18`` gives the best
+routed figure. Its setup misses are local (a sweep compare behind one
+buffer of 47 sinks, a free-slot register, a clock gate's enable), and its
+hold misses are the scan input of chain 0. No attempt on those paths has
+been made.
 
 remap_engine:electrical
 -----------------------
 
-Best figure, routed ``remap-15``: 1,703 pins over the 320 ps slew limit at
-SS, the worst 789 ps at ``g_bank[5].u_bank.l1_sequence[30]/SI`` on
-``scan_en`` and 730 ps at ``place12114/A`` on the long net of the worst
-setup path, and 2 pins over the capacitance limit (49.0 fF at
-``g_bank[6].u_bank.l2_high_less_one[1]/QN`` against 46.08 fF).
-
-The current build, ``remap-17``: 1,565 pins over the slew limit at SS (worst
-876.6 ps at ``g_bank[2].u_bank.l1_sequence[17]/SI`` on ``scan_en``) and 3
-over the capacitance limit.
+Handed over, routed ``remap-18``: 1,219 pins over the 320 ps slew limit at
+SS, the worst 679.8 ps at ``g_bank[1].u_bank.sweep_next[4]/SI``, 422 at TT
+and 328 at FF (worst 617.5 ps at ``g_bank[1].u_bank.l1_sequence[7]/D``), and
+5 pins over the capacitance limit (worst 30.1 fF at ``hold13722/Y`` against
+23.04 fF). This is the best slew figure. ``remap-15`` had 2 capacitance
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -235,24 +235,29 @@ over the capacitance limit.
        last route read 315 slew violations and put in 543 buffers), not
        routed further, not landed
      - the remap engine's repair after routing
+   * - ``remap-18``
+     - Not aimed at the row: the mask copies kept apart took the long net
+       of the worst setup path away
+     - ``remap-17``: 1,565 pins over at SS
+     - 1,219 pins over at SS
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
 One attempt is recorded; a second and a third have not been made. No
-attempt on ``scan_en``'s reach into the bank flops' SI pins or on the two
+attempt on the scan and sequence pins of banks 0 and 1 or on the five
 capacitance misses is recorded.
 
 remap_engine:routing
 --------------------
 
-Best figure, ``remap-15`` after its 10 rounds of detailed routing: 91 router
-violations, 46 of them shorts, most at x 55 to 60 um and y 41 to 46 um
-beside the pins of ``g_bank[1]``'s and ``g_bank[2]``'s SRAMs.
+Handed over, ``remap-18`` after the round numbered 20 of detailed routing:
+3 router violations, 2 M3 shorts between VSS and the signal nets
+``_00195_`` and ``_00905_`` at (57.43, 42.66) and (57.64, 43.74) um and one
+M4 spacing between ``_01170_`` and ``g_bank[1]``'s SRAM at (59.00, 36.54)
+um, all beside that SRAM's pin edge. Its DRC run passes. This is the best
+figure. After ten rounds the same route had 37, 30 of them shorts at the
+same place.
 
-The current build, ``remap-17``: 13 violations after its 10 rounds (9
-shorts, 3 metal spacing, 1 end of line), at the pins of ``g_bank[5]``'s and
-``g_bank[6]``'s SRAMs and at x 47 um, y 42 um. Its DRC run passes.
-
-The table gives the runs that changed the count. Neither was aimed at these
-violations.
+The table gives the runs that changed the count.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +280,16 @@ violations.
      - 91
      - 3,717 after 13 rounds, stopped
      - the table of routed partition runs
+   * - ``remap-18``
+     - The detailed route goes on to the round numbered 20, since ten rounds
+       left 37 violations at bank 1's SRAM pins and the count was still
+       falling by a third each round
+     - 37 after 10 rounds
+     - 3 after the round numbered 20
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-No attempt aimed at the violations beside the SRAM pins is recorded, so
-three have not been made.
+One attempt aimed at the violations beside the SRAM pins is recorded, the
+longer route, so two have not been made.
 
 The place has been read on ``remap-15t``'s final database and route report.
 A VSS strap on M5 runs the engine's full height at x 57.34 to 57.66 um, 1.7
@@ -295,41 +307,43 @@ from the floorplan.
 remap_engine:lvs
 ----------------
 
-Best figure, ``remap-15``: 10 shorts, VDD and VSS to signal nets among them,
-at the router's violations. The row follows from ``remap_engine:routing``
-and has no attempt of its own.
+Handed over, ``remap-18``: one short, VSS to the signal nets ``_00195_`` and
+``_00905_``, at the router's two shorts beside ``g_bank[1]``'s SRAM. This is
+the best figure. The row follows from ``remap_engine:routing`` and has no
+attempt of its own.
 
-The current build, ``remap-17``: 2 shorts, VDD and VSS each to signal nets.
+remap_engine:ir
+---------------
 
-remap_engine:clocks
--------------------
-
-Figure, ``remap-17``: port skew 55.4 ps at SS against 42 ps, 3 of 253 port
-registers over, the worst ``g_bank[7].u_bank.l2_high_less_one[5]`` at 342.9
-ps against a mean of 287.5 ps, and 52.7 ps at TT and 51.5 ps at FF.
-``remap-15`` met the limit with the same clock flow (35.8 ps at SS). The
-miss came with the rebuild for the RTL's ready gates, which moved the
-placement. Its cause has not been traced, and no attempt has been made.
+Handed over, ``remap-18``: VSS drop 1.149% against 1% (8.04 mV at SS) at
+``clkbuf_2_0_0_clk`` and ``clkbuf_2_1_0_clk``, two BUFx12 of the register
+tree's second level that abut at (102.49, 35.10) um on one M1 rail, midway
+between the VSS straps at x 97.5 and 107.5 um. Three rail points stand over
+7 mV, and VDD passes. ``remap-17`` met the limit at 0.94% with the same grid
+rule; ``remap-18``'s core is 0.86 um narrower, which moved the straps beside
+the banks, and its tree put the two buffers side by side. No attempt has
+been made. Moving one of the two buffers, or a VSS strap at x 100.833 or
+104.167 um, would be the next.
 
 frr_top:slack
 -------------
 
-Best figure, ``top-36``: setup 26.5 ps short (SS, func, 23 endpoints),
-``config_data[16]`` into ``u_decoder.config_ready`` through 283.7 ps of the
-decoder's header and check word compares behind the 55% input budget. Hold
-is 13.6 ps short at SS (one endpoint, ``gen_plane[2].u_skid.out_valid`` into
-``gen_plane[2].u_config_port.config_address[7]/SI``), 11.0 ps at TT and
-24.6 ps at FF (39 endpoints, ``lookup_data[20]`` into ``u_remap``'s pin, on a
-net that the top holds free of cells), in both modes.
+Handed over, ``top-39``: setup 22.8 ps short (SS, func, 21 endpoints),
+``gen_plane[1].u_spine.spine_path[6]`` into
+``u_aggregator.gen_plane[1].u_list.endpoint[7]`` through 778 ps of the
+aggregator's path-list compare. Hold is 12.9 ps short at FF on 38
+endpoints, in both modes, the worst at the remap engine's response, insert
+and lookup pins (``response_ready``), whose nets the top holds free of cells
+and whose checks carry the engine's own 5% OCV. Apart from those pins the
+final stage's report reads -4.5 ps at FF (``event2_data[62]`` into
+``gen_plane[2].u_skid.spare_data[62]``). This is the best setup figure;
+``top-36`` had -24.6 ps of hold at the engine's pins before their checks
+carried the engine's OCV.
 
-The current build, ``top-38`` (the RTL's mends and the input check derate
-in the partitions' views): setup -71.1 ps at SS (``u_registers.timeout[9]``
-into ``u_registers.return_data[9]``) and hold -52.5 ps at FF
-(``u_decoder.op_wdata[11]`` into ``u_registers.timeout[11]``), both on the
-TIMEOUT register, whose gated clock arrives 127 ps after the register mean
-at SS and 144 ps at FF; at the engine's insert pins hold is -40.6 ps at FF
-in the final stage, with the engine's own OCV now in the pins' checks. The
-cause of the late TIMEOUT clock has not been traced.
+The TIMEOUT register's clock gate now stands with its registers in the west
+region, and their clocks come 32 ps before the register mean at SS on the
+final stage's extraction (436.9 to 437.4 ps against 469.1 ps), where
+``top-38``'s came 127 ps after it.
 
 .. list-table::
    :header-rows: 1
@@ -372,40 +386,36 @@ cause of the late TIMEOUT clock has not been traced.
      - ``top-35``: -7.7 ps (SS), -9.4 ps (TT), -27.3 ps (FF)
      - -13.6 ps (SS), -11.0 ps (TT), -24.6 ps (FF)
      - the top's input port paths
+   * - ``top-39``
+     - The TIMEOUT clock gate held in the west region with its registers,
+       since its pattern had matched no instance and the tree builder hung
+       it on a clone of the spine's tap at the end of 350 um of wire
+     - ``top-38``: -71.1 ps setup, -52.5 ps hold (FF)
+     - -22.8 ps setup, -12.9 ps hold (FF) at the engine's pins
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-Three different attempts are recorded: the trunk's balance on the
-partitions' registers, the TIMEOUT register beside the decoder and the delay
-cells at input port registers. The last two went into one run, so the
-record gives their figures together. The setup path that remains stands on the frozen
-RTL, since only a register at the configuration port takes the decoder's
-compares out of the port's cycle. A clock move does not close it: on
-``top-36``'s final database ``u_decoder.config_ready``'s late arrival at SS
-is 516.2 ps against a register mean of 519.0 ps (record: the top's clock
-trunk). The hold at the engine's lookup pins has no
-attempt of its own. A strip of two rows north of the engine for port buffers
-and delay cells is proposed in the record of the top's input port paths and
-has not been built. The scan hold into ``gen_plane[2].u_config_port`` has no
-attempt.
-
-frr_top:routing
----------------
-
-Figure, ``top-38``: one router violation after 11 rounds of detailed
-routing, M3 spacing between VSS and ``net1993`` at (27.585, 109.104) um.
-``top-36`` routed clean with the same flow at 6 threads. No ECO or further
-round has been run on ``top-38``, so no attempt has been made.
+Four different attempts are recorded: the trunk's balance on the
+partitions' registers, the TIMEOUT register beside the decoder, the delay
+cells at input port registers and the TIMEOUT gate with its registers. The
+second and third went into one run, so the record gives their figures
+together. The setup path that remains lies in the aggregator's own compare
+logic behind one register, and no attempt has been made on it. The hold at
+the engine's pins has no attempt of its own. A strip of two rows north of
+the engine for port buffers and delay cells is proposed in the record of
+the top's input port paths and has not been built.
 
 frr_top:electrical
 ------------------
 
-Best figure, ``top-36``: 14 pins over the 320 ps slew limit at SS (worst
-369.5 ps at ``_36774_/B2``) and 1 at TT and FF. 168 lookup, insert and
-response ports meet the remap engine's pins with no buffer, since the top
-holds those nets free of cells where the ports stand one core margin from
-the engine's pins with no row between.
+Handed over, ``top-39``: 63 pins over the 320 ps slew limit at SS and none
+at TT or FF. The worst, 391.5 ps at ``_37803_/B1``, is on net ``_10908_``,
+which an INVx1 at (332.8, 76.4) um drives 90 um west along the spine. 168
+lookup, insert and response ports meet the remap engine's pins with no
+buffer, since the top holds those nets free of cells where the ports stand
+one core margin from the engine's pins with no row between.
 
-The current build, ``top-38``: 6 pins over the slew limit at SS (worst
-359.0 ps at ``_37050_/A``) and 1 at FF, and the same 168 unbuffered ports.
+The best slew figure is ``top-38``'s: 6 pins at SS (worst 359.0 ps at
+``_37050_/A``) and 1 at FF.
 
 .. list-table::
    :header-rows: 1
@@ -423,27 +433,33 @@ The current build, ``top-38``: 6 pins over the slew limit at SS (worst
      - ``top-35``: 49 pins over at SS
      - 14 pins over at SS
      - the top's input port paths
+   * - ``top-39``
+     - Not aimed at the row: the placement changed with the TIMEOUT gate in
+       the west region and the engine's new views
+     - ``top-38``: 6 pins over at SS
+     - 63 pins over at SS
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-One attempt is recorded, on the slew misses; a second and a third have not
-been made. The unbuffered ports have no attempt on the 4:1 outline. The
-north strip that held the north pins' port buffers on the first outline
-(record: port buffers of the north and scan pins) was folded into the engine
-row to keep the die within the specification's area (record: the top at
-4:1 with the north strip folded), and the strip of two rows proposed in the
-record of the top's input port paths has not been built.
+One attempt is recorded on the slew misses, ``top-36``'s repair on the
+last route's wires; ``top-39`` was not aimed at them. A second and a third
+have not been made, and no ECO's design repair has been run on
+``top-39``'s routed database. The unbuffered ports have no attempt on the
+4:1 outline. The north strip that held the north pins' port buffers on the
+first outline (record: port buffers of the north and scan pins) was folded
+into the engine row to keep the die within the specification's area
+(record: the top at 4:1 with the north strip folded), and the strip of two
+rows proposed in the record of the top's input port paths has not been
+built.
 
 frr_top:clocks
 --------------
 
-Best figure, ``top-36``: 81.7 ps of clock slew at TT at 5 register clock
-pins against 60 ps (``u_aggregator.gen_plane[2].u_mirror.gen_word[3].stored_word[8]``).
-The tree builder's leaf of that gated word at (148.0, 124.2) um drives 6
-registers spread up to 56 um from it. ``top-35`` read 56.0 ps on the same
-floorplan, and ``top-36`` was placed again (record: the top's input port
-paths).
-
-The current build, ``top-38``: the clock slew passes, and port skew at SS
-is 43.2 ps against 42 ps at 39 of 839 port registers.
+Handed over, ``top-39``: 67.0 ps of clock slew at TT against 60 ps at one
+register clock pin, ``gen_plane[3].u_config_port.config_address[1]``, at the
+east end of plane 3's configuration port branch. Port skew passes, with the
+port registers within -33.4 to +19.9 ps of the register mean at SS in the
+final stage's report; sign-off reads 32.4 ps at SS over 838 port registers. This is
+the best figure; ``top-36`` read 81.7 ps of clock slew at 5 pins.
 
 .. list-table::
    :header-rows: 1
@@ -462,54 +478,22 @@ is 43.2 ps against 42 ps at 39 of 839 port registers.
      - ``top-36`` global route: 95.8 ps clock slew (SS)
      - 50.4 ps clock slew (SS), setup -37.6 ps against -26.0 ps
      - the top's clock trunk
+   * - ``top-39``
+     - The TIMEOUT clock gate with its registers, and the scan chains' ends
+       among the port registers that the global route balances
+     - ``top-38``: port skew 43.2 ps at SS
+     - port skew passes, clock slew 67.0 ps at TT at one pin
+     - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-One attempt is recorded, at the global route alone. It is not routed, and
-the sign-off figure at TT is not known for it.
+Two attempts are recorded. Neither was aimed at the one slow clock pin
+at plane 3's configuration port, and a third has not been made.
 
 frr_top:levels
 --------------
 
 The top's levels check reads each partition's own whole run. The monitor's
-(``monitor-20``) is SIGNOFF OPEN on hold, and the engine's (``remap-17``)
-SIGNOFF OPEN on setup, hold, routing, LVS, port skew and slew. The row follows from
+(``monitor-20``) is SIGNOFF OPEN on slack, and the engine's (``remap-18``)
+SIGNOFF OPEN on slack, electrical, routing, LVS and IR. The row follows from
 ``plane_monitor:slack`` and from the engine's rows, and has no attempt of
 its own.
 
-partition_insertion_match
--------------------------
-
-Best figure: the plan has both partitions build to one insertion delay,
-matched within 15 ps. The register means of their views are 257.5 ps
-(``monitor-20``) and 292.8 ps (``remap-15``) at the slow corner and 158.9
-and 195.5 ps at the fast one, 35 to 37 ps apart. The current build's views
-give 257.5 and 277.5 ps (``monitor-20``, ``remap-17``) at the slow corner
-and 158.9 and 181.1 ps at the fast one, 20.0 and 22.2 ps apart.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 15 15 16
-
-   * - Run
-     - Change and cause
-     - Before
-     - After
-     - Record
-   * - ``monitor-19`` on
-     - Root stages of the monitor's own tree up to the engine's insertion
-       delay, for the plan's one target
-     - not recorded
-     - three stages up to the engine's 274 ps at the clock stage
-       (``remap-13`` 275.2 ps). On the final views 257.5 against 292.8 ps.
-     - partition arrangements for the 4:1 outline, the top's clock trunk
-   * - ``top-35``
-     - The top's trunk hangs monitors 0 and 1 one stage and monitors 2 and
-       3 two stages below the engine's level, to make up the difference at
-       the top
-     - ``top-33`` final: -97.8 ps hold (fast)
-     - -26.5 ps hold (fast). The partitions stay apart.
-     - the top's clock trunk
-
-One attempt on the match itself is recorded, the monitor's root stages, and
-it holds at the clock stage only. The trunk's hang makes up the difference
-at the top without matching the partitions. A second and a third attempt
-have not been made.

@@ -7,20 +7,20 @@ frr_top,bench_lookup_latency,5
 frr_top,bench_lookup_rate,1
 frr_top,bench_range_depth,1024
 frr_top,bench_sweep_cycles,128
-frr_top,cell_area_um2,4487.75
+frr_top,cell_area_um2,4478.17
 frr_top,core_area_um2,83931.2
 frr_top,die_area_um2,84715.9
 frr_top,excepted_endpoints,2
 frr_top,exceptions,6
-frr_top,hold_slack_ns,-0.052456
+frr_top,hold_slack_ns,-0.0129
 frr_top,max_delays_ns,6.504
 frr_top,period_ns,0.84
-frr_top,power_mw,186.895
-frr_top,setup_slack_ns,-0.071071
+frr_top,power_mw,187.118
+frr_top,setup_slack_ns,-0.022839
 frr_top,sweep_cycles_per_entry,0.125
 frr_top,synth_cells,22892
 frr_top,timed_endpoints,20307
-frr_top,wire_length_um,432494
+frr_top,wire_length_um,424447
 plane_monitor,bench_cycles,7528
 plane_monitor,bench_detect_latency,12
 plane_monitor,bench_event_rate,1
@@ -49,15 +49,15 @@ remap_engine,bench_lookup_latency,5
 remap_engine,bench_lookup_rate,1
 remap_engine,bench_range_depth,1024
 remap_engine,bench_sweep_cycles,128
-remap_engine,cell_area_um2,6486.76
-remap_engine,core_area_um2,21572
-remap_engine,die_area_um2,22008.9
+remap_engine,cell_area_um2,6439.05
+remap_engine,core_area_um2,21517.2
+remap_engine,die_area_um2,21953.1
 remap_engine,excepted_endpoints,0
 remap_engine,exceptions,2
-remap_engine,hold_slack_ns,-0.035595
+remap_engine,hold_slack_ns,-0.013964
 remap_engine,period_ns,0.84
-remap_engine,power_mw,72.583
-remap_engine,setup_slack_ns,-0.239131
-remap_engine,synth_cells,44417
-remap_engine,timed_endpoints,27156
-remap_engine,wire_length_um,440608
+remap_engine,power_mw,71.8061
+remap_engine,setup_slack_ns,-0.053923
+remap_engine,synth_cells,44074
+remap_engine,timed_endpoints,27220
+remap_engine,wire_length_um,399908
