@@ -183,4 +183,4 @@ a reviewer who had only the requirements and the revised plan.
      - A monitor tree at 160 ps and an engine tree at 250 ps both meet the ceiling, and their port registers stand 90 ps apart.
      - medium
      - Both partitions build to one insertion-delay target set by the remap engine, matched within 15 ps and recorded at the fast corner.
-     - sign-off clocks check at every level, which passes on monitor-20, remap-15t and top-35 (top port skew 32.0 ps at SS, 27.5 ps at FF); on top-36 its port skew items pass (27.1 ps at SS, 15.9 ps at FF) and its clock slew fails at five registers (81.7 ps at TT, listed); and flat timing at both corners on top-36 (through the monitors' pins every slack is met, through the engine's -12.7 ps setup and -31.3 ps hold); the partitions' register means stand 35 ps apart against the 15 ps of the fix, and the top's trunk makes up the difference (``partition_insertion_match`` in ``signoff/pending``)
+     - sign-off clocks check at every level, which passes on monitor-20, remap-15t and top-35 (top port skew 32.0 ps at SS, 27.5 ps at FF); on top-36 its port skew items pass (27.1 ps at SS, 15.9 ps at FF) and its clock slew fails at five registers (81.7 ps at TT, listed); and flat timing at both corners on top-36 (through the monitors' pins every slack is met, through the engine's -12.7 ps setup and -31.3 ps hold); the partitions' register means in the views of monitor-20 and remap-18 stand 8.3 ps apart at the slow corner and 13.9 ps at the fast one, within the 15 ps of the fix

@@ -126,9 +126,9 @@ when the check names them all.
 Outline and pins
 ----------------
 
-The routed top of run ``top-36`` is 582.120 x 145.530 um (4.000:1,
+The routed top of run ``top-39`` is 582.120 x 145.530 um (4.000:1,
 84,716 um2) with plain channels of 5.964 and 6.012 um between the monitors,
-on the final databases of ``monitor-20`` and ``remap-15t``. Figures below
+on the final databases of ``monitor-20`` and ``remap-18``. Figures below
 name their run; those of ``top-25`` and earlier are on the first outline,
 whose partitions were 70.2 um tall.
 
@@ -281,11 +281,13 @@ partition's own run is fed only at the top's via-stack points.
      - 0.621%
      - ``monitor-20``, fed at ``top-30``'s stacks
    * - remap_engine (1% share)
-     - 0.76%
-     - 0.68%
-     - ``remap-15t``, fed at ``top-30``'s stacks
+     - 0.83%
+     - 1.149%
+     - ``remap-18``, fed at ``top-39``'s stacks
 
-Every level meets its share at 4:1.
+Every level but the remap engine meets its share at 4:1. The engine's VSS
+drop misses at two clock buffers that abut midway between two VSS straps
+(``signoff/pending``).
 
 Clock
 -----
@@ -312,33 +314,35 @@ corners. Port budgets count from the mean clock arrival at the registers.
      - Fast corner
      - Run
    * - top, mean of the top's registers, extracted (final stage)
-     - 519.0 ps
-     - 312.8 ps
-     - ``top-36``
+     - 469.1 ps
+     - 283.5 ps
+     - ``top-39``
    * - monitor, view's ``min_clock_tree_path`` and ``max_clock_tree_path``
      - 232.0 and 305.6 ps
      - 147.9 and 206.4 ps
      - ``monitor-20``
    * - remap engine, the same
-     - 228.5 and 358.9 ps
-     - 151.2 and 271.2 ps
-     - ``remap-15t``
+     - 205.7 and 305.9 ps
+     - 131.7 and 214.4 ps
+     - ``remap-18``
    * - monitor and remap engine, mean of all registers, as written beside
        their views
-     - 257.5 and 292.8 ps
-     - 158.9 and 195.5 ps
-     - ``monitor-20``, ``remap-15t``
+     - 257.5 and 265.8 ps
+     - 158.9 and 172.8 ps
+     - ``monitor-20``, ``remap-18``
 
-The two partitions' register means stand 35 ps apart at the slow corner
-and 37 ps at the fast one, against the plan's 15 ps, so the trunk hangs the
-monitors' pins one or two stages below the engine's. On ``top-36`` the top's
-port registers stand within -29.3 to +10.5 ps of its register mean at the
-slow corner and -14.4 to +9.5 ps at the fast one (final stage report). Its
-sign-off clocks check fails on the clock slew of five registers of one gated
-word, 81.7 ps at the typical corner against 60 ps (``signoff/pending``). Before the trunk balanced on the register means (``top-33``),
-the engine's registers came about 86 ps after the top's mean at the fast
-corner and hold at its lookup pins missed by 97.8 ps; on ``top-36`` it
-misses by 24.6 ps. The partitions' models carry both clock tree paths at
+The two partitions' register means stand 8.3 ps apart at the slow corner
+and 13.9 ps at the fast one, within the plan's 15 ps, and the trunk still
+hangs the monitors' pins one or two stages below the engine's, as it was
+built when they stood 35 ps apart. On ``top-39`` the top's port registers
+stand within -33.4 to +19.9 ps of its register mean at the slow corner and
+-22.4 to +16.6 ps at the fast one (final stage report). Its sign-off clocks
+check fails on the clock slew of one register of plane 3's configuration
+port, 67.0 ps at the typical corner against 60 ps (``signoff/pending``).
+Before the trunk balanced on the register means (``top-33``), the engine's
+registers came about 86 ps after the top's mean at the fast corner and hold
+at its lookup pins missed by 97.8 ps; on ``top-39`` it misses by 12.9 ps at
+its response pin. The partitions' models carry both clock tree paths at
 every corner, and ``make handoff-check`` prints them for each hand-off.
 
 Reset
@@ -491,20 +495,21 @@ instance's own final netlist and SPEF, at the slow and the fast corner in
 both modes, with the top's project constraints, and ``make handoff`` copies
 its reports and summaries into ``build/handoff/flat/``. runs/ keeps the
 summary tables of each such run in the record Flat timing across the levels.
-The last, on ``top-36`` with ``monitor-20`` and ``remap-15t``:
+The last, on ``top-39`` with ``monitor-20`` and ``remap-18``:
 
 ============= ============ ============ ============ ============
 Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
 ============= ============ ============ ============ ============
-slow, func    -151.6       -38,410.7    -18.2        -34.3
-slow, shift   +4,081.5     0.0          +13.6        0.0
-fast, func    +61.2        0.0          -36.3        -3,102.5
-fast, shift   +4,229.4     0.0          -22.4        -518.5
+slow, func    -53.9        -588.0       +2.9         0.0
+slow, shift   +4,084.5     0.0          +23.4        0.0
+fast, func    +122.9       0.0          -3.8         -17.9
+fast, shift   +4,239.6     0.0          +3.7         0.0
 ============= ============ ============ ============ ============
 
-The worst functional paths at both corners lie inside the remap engine;
-through the partitions' pins the monitors meet every slack and the engine
-reads -12.7 ps of setup (slow) and -31.3 ps of hold (fast).
+The worst setup path lies inside the remap engine and the worst hold path
+between two of the top's aggregator mirror words. Every path through the
+partitions' pins meets both checks; the engine's pins read +41.0 ps of
+setup (slow) and +0.9 ps of hold (fast).
 
 The hand-off's top constraints time the top against the partitions' models.
 For a flat run, take ``constraints/frr_top.MODE.sdc``, which also derates
@@ -521,9 +526,10 @@ Estimates and open items
   merged GDS are empty. DRC and LVS leave them out.
 * Both SPEF files of a level come from the kit's one set of extraction rules.
 * No level meets timing: the monitor misses hold by 4.0 ps, the remap
-  engine setup by 151.6 ps and the top setup by 26.5 ps and hold by
-  24.6 ps (the pending list of the sign-off). Flat timing on ``top-36``
-  misses setup by 151.6 ps and hold by 36.3 ps, both inside the engine.
-* The remap engine's route has 91 violations and 10 LVS shorts, so the
-  merged GDS is not yet clean. The top's own route and LVS are clean
-  (``top-36``).
+  engine setup by 53.9 ps and hold by 14.0 ps, and the top setup by
+  22.8 ps and hold by 12.9 ps at the engine's pins (the pending list of the
+  sign-off). Flat timing on ``top-39`` misses setup by 53.9 ps inside the
+  engine and hold by 3.8 ps in the top's aggregator.
+* The remap engine's route has 3 violations and 1 LVS short, so the merged
+  GDS is not yet clean. The top's own route and LVS are clean
+  (``top-39``).
