@@ -89,7 +89,7 @@ reason = "scan flops are swapped in and stitched by placement during layout, so 
 # onto its M5 straps. flow/scripts/power_sources.py writes this table from
 # the top's grid (3_pdn_stacks.txt of top-39 on the views of monitor-20 and
 # remap-18, instance u_remap) and checks that every point lies on a strap of
-# its net in the partition's abstract. remap-18's core is 1.30 um narrower
+# its net in the partition's abstract. remap-18's core is 0.86 um narrower
 # than remap-17's, which moved the straps beside its banks.
 [power]
 sources.VDD = [
