@@ -173,7 +173,14 @@ to the round numbered 20 in a build folder of its own, then taken into the
 main one), the monitor, and ``top-39`` on their views. A first top on
 ``remap-18``'s ten-round views reached the same global route figures and was
 stopped in its detailed route once the engine changed. Each level had a
-whole sign-off run, and flat timing ran on the three final databases.
+whole sign-off run, and flat timing ran on the three final databases. The
+engine's run was made a second time once its IR row was listed, and the
+top's whole run, made in the meantime, read no finished run of the engine
+in its levels item. A levels-only run afterwards (``signoff run
+signoff/frr_top.toml --only levels``) reads both partitions' runs as OPEN.
+The project's checks (``make targets``, ``xcheck``, ``scan-sim`` and
+their bad inputs, and ``flat-timing-bad``) pass on these builds, and ``make handoff`` writes 59
+files with its view and GDS checks passing.
 
 =================================== ============= =========== ============
 Sign-off figure                     remap-15t,    remap-17,   remap-18,
