@@ -19,13 +19,12 @@ export FRR_MAX_DISPLACEMENT ?= 27 27
 export FRR_GRT_REPAIR ?= $(if $(filter remap_engine,$(LEVEL)),incremental,reroute)
 
 # DETAILED ROUTE
-# Rounds of the detailed router. The top's route at 4:1 (top-31) went from
-# 16,304 violations after its first round to 4,020 and 3,560 after the next
-# two, at about 15 minutes a round on 6 threads, so the top stops after the
-# round numbered 4 and leaves time for a whole sign-off run; violations left
-# stand in the routing check. The monitor stops after 32 rounds: monitor-13
-# reached 7 violations by then and still had 5 at the 42nd, about an hour
-# later.
+# Rounds of the detailed router. The shared end for the top is the round
+# numbered 4, because its early rounds are long and leave time for a whole
+# sign-off run only that far. The top's own settings take it further.
+# Violations left stand in the routing check. The monitor stops after 32
+# rounds, since the rounds after that clear few violations for the time they
+# take.
 export FRR_DRT_END_ITER ?= $(if $(filter frr_top,$(LEVEL)),4,$(if $(filter plane_monitor,$(LEVEL)),32,64))
 # The detailed route stage's own rounds. Where the ECO takes the routed
 # database, it routes every signal net again, so the stage before it needs
@@ -45,7 +44,7 @@ ifneq ($(LEVEL),frr_top)
 export FRR_CLUSTER_SIZE ?= 16
 export FRR_CLUSTER_DIAMETER ?= 25
 # A clock sink further than this (Manhattan, um) from its tree buffer gets a
-# leaf of its own (leaf_repair.tcl). monitor-20's tree has no such sink.
+# leaf of its own (leaf_repair.tcl).
 export FRR_LEAF_REACH ?= 32
 endif
 

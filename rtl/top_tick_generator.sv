@@ -1,4 +1,4 @@
-// Epoch and heartbeat tick counters, with one register copy per monitor.
+// Epoch and heartbeat tick counters and their tick registers.
 module top_tick_generator (
   input  logic        clk,
   input  logic        reset,
@@ -40,8 +40,8 @@ module top_tick_generator (
   end
 
   // TICK DISTRIBUTION
-  // Every monitor gets its own copy register, placed at its pins, so all
-  // four see a tick at the same edge.
+  // One register stage to every monitor, so all four see a tick at the same
+  // edge. Synthesis merges the four equal bits of each tick into one register.
   always_ff @(posedge clk) begin
     if (reset) begin
       epoch_source <= 1'b0;

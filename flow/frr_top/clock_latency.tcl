@@ -14,15 +14,14 @@ if {[$block findInst clock_trunk_0_0] ne "NULL"} {
 # The tree builder balances the top's registers against each partition's
 # clock pin plus the insertion delay that its view gives, and its gated
 # branches against its ungated ones, with chains of delay buffers sized on
-# wires estimated at M5's resistance. Routed, the estimate does not hold. On
-# top-26 the ungated registers, behind one chain of 18 buffers at the root,
-# were clocked 75 ps after the gated ones, and the top's registers 150 to
-# 250 ps after the partitions' earliest registers. Once the first global
-# route gives real wires, every chain is shortened or lengthened so that the
-# sinks below it come to one target, and each partition pin then gets a
-# chain of its own up to the target. The target is the latest partition's
-# earliest register, so no partition is delayed and the insertion delay falls
-# where the tree builder overshot.
+# wires estimated at M5's resistance. Routed, the estimate does not hold.
+# The ungated registers behind the chain at the root come late against the
+# gated ones, and the top's registers late against the partitions' earliest
+# registers. Once the first global route gives real wires, every chain is
+# shortened or lengthened so that the sinks below it come to one target, and
+# each partition pin then gets a chain of its own up to the target. The
+# target is the latest partition's earliest register, so no partition is
+# delayed and the insertion delay falls where the tree builder overshot.
 proc view_clock_latency {cell} {
   foreach lib $::env(ADDITIONAL_LIBS) {
     if {[file rootname [file tail $lib]] ne "${cell}_slow"} {
@@ -227,8 +226,8 @@ foreach inst $partitions {
 }
 
 # The whole design is routed again, so that repair reads routed parasitics
-# for every net. Repair on the first route stopped with EST-0104 on the new
-# nets, and so did an incremental route of them (top-26).
+# for every net. Repair on the first route stops with EST-0104 on the new
+# nets, and so does an incremental route of them.
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/7_congestion_clock.rpt -allow_congestion

@@ -25,8 +25,8 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A net never takes its driver's name. In top-32 the trunk's nets did, and
-# sign-off read no parasitics on them and Yosys refused the netlist.
+# A net must not take its driver's name, because sign-off then reads no
+# parasitics on it and Yosys refuses the netlist.
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
@@ -288,14 +288,10 @@ if {[$block findInst clock_trunk_0_0] eq "NULL"} {
 # register tap hangs only on a node within half a pitch of it across,
 # because a longer wire also slows every other load of that node.
 #
-# On top-33 the trunk balanced the top's registers to the partitions'
-# earliest registers (the models' min_clock_tree_path) at the slow corner
-# alone, and the engine's port registers came about 86 ps after the top's
-# mean at the fast corner. On top-34, balanced at the slow corner to the
-# partitions' port registers, the top's register mean after the global route
-# was 515.0 ps at the slow corner and 310.0 ps at the fast one, while the
-# monitors' registers came at about 498 and 314 ps and the engine's at about
-# 530 and 348 ps.
+# The target is the partitions' register mean and not their earliest
+# registers (the models' min_clock_tree_path), and both corners are weighed.
+# A trunk balanced at the slow corner alone leaves the engine's registers
+# late against the top's at the fast one.
 set corners {slow fast}
 proc view_latency {cell corner} {
   foreach lib $::env(ADDITIONAL_LIBS) {

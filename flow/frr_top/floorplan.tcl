@@ -23,8 +23,8 @@ set site_width 0.054
 set monitor_row [expr {4 * $monitor_width + 3 * $::env(FRR_CHANNEL)}]
 set north_row [expr {$remap_width + $::env(FRR_WEST_REGION)}]
 # Each partition's origin is rounded up onto an M5 track below, and the rows
-# end on a whole site, which together took the east monitor 0.012 um past the
-# core with the views of monitor-13. The row gets a pitch and a site more.
+# end on a whole site, which together can take the east monitor past the
+# core. The row gets a pitch and a site more.
 set row_slack [expr {[[$tech findLayer M5] getPitch] / double($::dbu) + $site_width}]
 set core_height [expr {$skid_strip + $monitor_height + $spine_strip + $remap_height + $::env(FRR_NORTH_STRIP)}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -3,8 +3,7 @@ read_db $::env(FRR_INPUT_DB)
 # LAYOUT PICTURE
 # The partitions, the top's cells and the clock's wires show. Signal nets,
 # the power grid, physical cells (fill, taps, end caps), tracks, grids and
-# heat maps are hidden, since on the routed top they cover everything else
-# (the first routed pictures of top-32 and top-33 were a uniform wash).
+# heat maps are hidden, since on the routed top they cover everything else.
 gui::show {
   gui::clear_highlights -1
   gui::clear_selections

@@ -6,9 +6,9 @@
 # top logic that belongs to no group then has only the ends of the spine.
 source [file dirname [info script]]/../scripts/hold_box.tcl
 
-# Every pattern, of members and of exceptions, must match some instance: a
-# pattern that matched nothing left the TIMEOUT register's clock gate out of
-# the west region on top-38, 400 um from its registers.
+# Every pattern, of members and of exceptions, must match some instance. A
+# pattern that matches nothing leaves its cells out of the region silently,
+# and they are then placed far from the registers they serve.
 proc hold_in_region {name box patterns {except {}}} {
   set block [ord::get_db_block]
   set members {}
@@ -90,11 +90,10 @@ lappend held {*}[hold_in_region centre $centre_box \
 set west_group {u_decoder.* u_notify.*}
 # The decoder's timeout counter loads the TIMEOUT register whenever a word
 # is accepted. With that register in the spine the counter's load select
-# went from config_valid at the west end 175 um east to the register and
-# back within the cycle, and on top-35 it was the worst setup path (-75.2 ps,
-# config_valid to u_decoder.remaining[12]). The register stands with the
-# decoder with its clock gate; its read crosses to the spine from one
-# register to the next.
+# runs from config_valid at the west end to the register and back within
+# the cycle, and becomes the top's worst setup path. The register stands
+# with the decoder with its clock gate. Its read crosses to the spine from
+# one register to the next.
 # Instance names hold a backslash before each bracket.
 set west_registers [list {u_registers.timeout*} {u_registers.gen_setting_gate\\\[4\\\].*}]
 lappend west_group {*}$west_registers

@@ -4,9 +4,9 @@
 # the bank's pins, and are held there while a second global placement draws
 # the gates between them along. Only the broadcast of the lookup and insert
 # fields, the banks' returns and the logic that joins banks then cross a bank
-# column. Fences were tried first (remap-12): the placer put cells over the
-# banks, and the gates that join banks, fenced at one end, ran paths across
-# the engine and back (-1,774 ps at placement).
+# column. Region fences are not used, because with them the placer puts
+# cells over the banks, and the gates that join banks, fenced at one end,
+# run paths across the engine and back.
 proc bank_of_name {name} {
   if {[regexp {^g_bank\\\[([0-9]+)\\\]\.} $name -> bank]} {
     return $bank

@@ -1,16 +1,16 @@
 # CLOCK SINK BALANCE
 # The first global route gives real wires to the tree, and some sinks then
-# stand far from where the tree builder put them: on monitor-19 a register
-# hung on an upper tree net read 121 ps of clock slew, and a leaf of port
-# registers came 60 ps after the mean. A register whose clock slew is over
+# stand far from where the tree builder put them. A register hung on an
+# upper tree net can read clock slew far over the limit, and a leaf of port
+# registers can come well after the mean. A register whose clock slew is over
 # the limit, or a port register more than the tolerance from the mean of all
 # registers, moves to the nearby leaf of its own gated or ungated branch whose
 # arrivals are nearest. Port budgets count from that mean, not from the port
-# registers' own: on monitor-19 the port registers sat 19 ps after it at the
-# slow corner and up to 45 ps after it at the fast one, and their input paths
-# missed hold at the fast corner. Both corners are weighed, because the delay
-# buffers at the root of the ungated branch scale otherwise than the gated
-# branches do.
+# registers' own, because the port registers as a group can sit after the
+# mean, further at the fast corner than at the slow one, and their input
+# paths then miss hold at the fast corner. Both corners are weighed, because
+# the delay buffers at the root of the ungated branch scale otherwise than
+# the gated branches do.
 source [file dirname [info script]]/clock_figures.tcl
 
 set slew_limit $::env(FRR_CLOCK_SLEW_LIMIT)
@@ -90,9 +90,9 @@ foreach net [$block getNets] {
 }
 
 # A register over the slew limit leaves its leaf whatever the error. A leaf
-# takes sinks only up to the tree's cluster size: on monitor-20 the moves put
-# 39 port registers on the one leaf nearest the mean, which then came 40 ps
-# late with 68 ps of slew.
+# takes sinks only up to the tree's cluster size, because the moves would
+# otherwise crowd the port registers onto the one leaf nearest the mean,
+# which then comes late with too much slew.
 proc move_sink {iterm target {force 0}} {
   global leaves reach leaf_sinks
   set inst [$iterm getInst]

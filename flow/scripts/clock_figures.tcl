@@ -4,8 +4,8 @@
 # are left out. Sign-off counts the scan chains' ends as port registers in
 # every mode: the last register of a chain drives its scan_out port through
 # buffers alone, and the first takes its scan_in port at its SI pin. Left
-# out here, the chain ends of remap-17 went unbalanced and stood up to 60 ps
-# from the register mean, against sign-off's 42 ps.
+# out here, the chain ends are not balanced and can stand further from the
+# register mean than sign-off's limit of 42 ps.
 proc clocked_register {inst} {
   return [regexp {^(SDFH|DFFH|DHL|DLL)} [[$inst getMaster] getName]]
 }

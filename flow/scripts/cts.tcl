@@ -58,9 +58,9 @@ foreach bterm [$block getBTerms] {
 
 # SRAM INPUT BUFFERS
 # An SRAM input whose net also feeds logic gets a buffer of its own beside
-# the macro. Hold repair then delays the SRAM's branch alone: on monitor-13
-# it put its delay cells at the E4 register outputs, which also feed the
-# forwarding path, and cost that path setup.
+# the macro, so that hold repair delays the SRAM's branch alone. Without it
+# hold repair puts its delay cells at the E4 register outputs, which also
+# feed the forwarding path, and costs that path setup.
 proc outside_edge {macro pin_box} {
   set macro_box [$macro getBBox]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -190,8 +190,8 @@ foreach inst [$block getInsts] {
 }
 # Each SRAM gets a tree buffer of its own, fed from the net that feeds the
 # chosen leaf's buffer, so that it is clocked at the leaf's level. Hung on the
-# leaf itself, the two register-file clock pins took its slew to 265 ps on
-# monitor-13 and launched the forwarding registers late.
+# leaf itself, the two register-file clock pins take its slew far over the
+# limit and launch the forwarding registers late.
 proc leaf_driver_input {leaf} {
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -44,20 +44,19 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells SDFHx*]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN) -skip_buffer_removal
-# Hold is repaired with 15 ps more margin than at the earlier stages. At 10
-# ps the route after the first ECO of monitor-19 took the hold of its input
-# ports from -5.3 to -19.2 ps; at 25 ps hold repair found 2,927 endpoints
-# within the margin, put in 6 buffers, and the final read -16.0 ps.
+# Hold is repaired with 15 ps more margin than at the earlier stages,
+# because the route after the ECO takes the hold of the input ports well
+# below what repair saw.
 set hold_target [expr {$::env(FRR_HOLD_MARGIN) + 15}]
 unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
 repair_timing -hold -hold_margin $hold_target
 
 # HOLD AT INPUT PORTS
-# On monitor-19 hold repair gave up on input ports into their first
-# registers (RSZ-0064), with most of those registers' setup slack to spare.
-# One cell each left monitor-20 7.8 ps short. No cell is taken out again,
-# because removing a buffer on the routed database stopped the incremental
-# route with GRT-0703.
+# Hold repair gives up on input ports into their first registers
+# (RSZ-0064) while those registers have most of their setup slack to spare.
+# One cell at each register is not always enough, so port_hold.tcl puts
+# cells in series. No cell is taken out again, because removing a buffer on
+# the routed database stops the incremental route with GRT-0703.
 source [file dirname [info script]]/port_hold.tcl
 set port_buffers [port_hold_cells $hold_target [expr {$::env(FRR_SETUP_MARGIN) + 40}]]
 puts "ECO $port_buffers delay cells at input port registers"
@@ -84,11 +83,11 @@ global_connect
 
 # WIRES
 # Routed again from the guides. Keeping the wires of unchanged nets and
-# routing only the changed ones reached 1.68 million violations in the first
-# round on remap-10, with markers on nets that repair never touched, so every
-# signal net now loses its wires and keeps its guide. Clock nets lose theirs
-# too: with the tree's wires kept on monitor-19 the first round of the router
-# left 55,364 violations against 13,111, and the route was stopped.
+# routing only the changed ones fills the router's first round with
+# violations, with markers on nets that repair never touched, so every
+# signal net loses its wires and keeps its guide. Clock nets lose theirs
+# too, because with the tree's wires kept the router's first round leaves
+# several times as many violations.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

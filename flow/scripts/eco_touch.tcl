@@ -3,21 +3,19 @@ source [file dirname [info script]]/open_corners.tcl
 
 # LAST VIOLATIONS ON THE ROUTED DATABASE, BY THRESHOLD VOLTAGE
 # The ECO stage before this one routes every signal net again, and from one
-# such route to the next the monitor's worst endpoints moved by up to 8 ps
-# (monitor-20 and monitor-21, on the same detailed route). Routing only the
-# nets that a repair changes, with every other wire kept, stopped the
-# detailed router with checkConnectivity errors on unchanged nets and a
-# segmentation fault (monitor-20, first form of this stage). This stage
-# therefore changes only the threshold voltage of cells: the platform's
-# R, L and SL views of a cell differ only in their implant layers, so each
-# wire stays as it is and nothing is placed or routed again.
+# such route to the next the monitor's worst endpoints move by several ps.
+# Routing only the nets that a repair changes, with every other wire kept,
+# stops the detailed router with checkConnectivity errors on unchanged nets
+# and a segmentation fault. This stage therefore changes only the threshold
+# voltage of cells. The platform's R, L and SL views of a cell differ only in
+# their implant layers, so each wire stays as it is and nothing is placed or
+# routed again.
 
 # EXTRACTED WIRES
-# Extraction drops the router's patches from the database, and a first run
-# of this stage that extracted in its own session wrote its database without
-# them (8,293 Min_Area markers on M2 and 2,922 corner spacing markers on M3
-# in the sign-off's routing check). eco_touch_extract.tcl extracts in a
-# session of its own, and this one reads its SPEF.
+# Extraction drops the router's patches from the database, so a database
+# written in the session that extracted lacks them and fails the sign-off's
+# routing check (Min_Area on M2, corner spacing on M3). eco_touch_extract.tcl
+# extracts in a session of its own, and this one reads its SPEF.
 read_spef -corner slow $out_dir/8_touch_routed.spef
 read_spef -corner fast $out_dir/8_touch_routed.spef
 set stage 8_touch_routed
@@ -102,13 +100,12 @@ proc swap_pass {entries vt done keep} {
 # as no register below the buffer comes more than the tolerance after the
 # mean, the worst hold slack at those registers stays met or no worse than
 # before, and their worst setup slack stays above the block's worst. The
-# flow's margins are not asked here: on remap-18's global route one leaf that
-# needed the swap left hold at +8.2 ps against +9.4 ps. Setup is held to the
-# block's worst and not to the branch's own, since a late launch is what
-# the swap makes: on remap-18's detailed route the one swap that brought
-# g_bank[5]'s l1_sequence[17] within the limit took its branch from -8.9 to
-# -12.2 ps, with the block at -129.0 ps. No register is sped up here, since the
-# clock buffers are SL already.
+# flow's margins are not asked here, because a leaf that needs the swap can
+# have its hold met but under the margin, and the swap takes a little more
+# of it. Setup is held to the block's worst and not to the branch's own,
+# since a late launch is what the swap makes and takes some of the branch's
+# setup slack. No register is sped up here, since the clock buffers are SL
+# already.
 source [file dirname [info script]]/clock_figures.tcl
 set tolerance $::env(FRR_PORT_SKEW_TOLERANCE)
 set register_names {}

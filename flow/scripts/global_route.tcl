@@ -60,13 +60,13 @@ if {[info exists ::env(FRR_CLOCK_LATENCY_TCL)]} {
 # usage 65535, the largest 16-bit value). The monitor and the top therefore
 # repair on the first route's wires and then route every net again.
 set overflow [file exists $out_dir/7_congestion.rpt]
-# With "placement" design repair reads the placement estimate: on the route's
-# wires the remap engine's design repair re-routes each net that it buffers,
-# and on remap-15 that stopped the stage with GRT-0183 (heap underflow in the
-# router's 3D maze, on a net that repair had made). Repairing timing on the
-# estimate as well left -307 ps after the route (remap-15, second attempt),
-# with register outputs driving 28 fF of routed wire unbuffered, so every net
-# is routed after design repair and timing is repaired on those wires. Should
+# With "placement" design repair reads the placement estimate, because on
+# the route's wires the remap engine's design repair re-routes each net that
+# it buffers, and that stops the stage with GRT-0183 (heap underflow in the
+# router's 3D maze, on a net that repair has made). Timing repaired on the
+# estimate as well leaves register outputs driving long routed wires
+# unbuffered and misses setup badly after the route, so every net is routed
+# after design repair and timing is repaired on those wires. Should
 # the router stop in that repair as well, the stage says so and goes on to
 # the whole route that follows.
 if {$::env(FRR_GRT_REPAIR) eq "placement"} {
@@ -92,9 +92,9 @@ if {$::env(FRR_GRT_REPAIR) eq "placement"} {
   repair_timing -setup -repair_tns 100 -setup_margin $::env(FRR_SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
   # With FRR_PORT_HOLD set, the registers behind input ports get their hold
-  # cells at their own D pins first. On top-35 hold repair put one HB4xp67
-  # on config_data[16]'s net to six registers, 181.6 ps at 232 ps of slew,
-  # and their setup then failed by up to 28.7 ps.
+  # cells at their own D pins first, because hold repair otherwise puts one
+  # large delay cell on a port's net to several registers, and their setup
+  # then fails.
   if {[info exists ::env(FRR_PORT_HOLD)] && $::env(FRR_PORT_HOLD)} {
     puts "GRT [port_hold_cells $::env(FRR_HOLD_MARGIN) [expr {$::env(FRR_SETUP_MARGIN) + 40}]] delay cells at input port registers"
   }
@@ -125,13 +125,12 @@ if {$::env(FRR_GRT_REPAIR) eq "placement"} {
 
 # REPAIR ON THE LAST ROUTE
 # The whole route after timing repair gives the nets that repair changed
-# wires other than those that repair timed. On remap-15 it took the worst
-# path from -100.3 ps after repair back to -214.1 ps, and left 1,703 pins
-# over the slew limit that design repair on the placement estimate had not
-# seen. With FRR_GRT_LAST_REPAIR set, design and timing repair run once more
-# on this route's wires, and only the nets that they change are routed
-# again. Should the router stop there, the stage says so and routes every
-# net again.
+# wires other than those that repair timed. It can take the worst path far
+# below what repair reached, and leave pins over the slew limit that design
+# repair on the placement estimate has not seen. With FRR_GRT_LAST_REPAIR
+# set, design and timing repair run once more on this route's wires, and
+# only the nets that they change are routed again. Should the router stop
+# there, the stage says so and routes every net again.
 if {[info exists ::env(FRR_GRT_LAST_REPAIR)] && $::env(FRR_GRT_LAST_REPAIR)} {
   report_worst_slack -max -digits 1
   if {[catch {

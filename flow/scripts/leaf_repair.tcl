@@ -1,11 +1,10 @@
 # STRAY CLOCK SINKS
 # The tree builder's clusters keep to their diameter only while sinks are
 # dense. In the remap engine the ungated registers of a bank stand a few at a
-# time in the tall register boxes beside the banks, and remap-14's tree hung
-# them on leaves up to 107 um from their buffers: one leaf spread over
-# 94.8 x 7.0 um, one register sat on an upper tree net, and after the first
-# global route these sinks read 165 to 226 ps of clock slew at the slow
-# corner against a limit of 60 ps at the typical one.
+# time in the tall register boxes beside the banks. The tree builder can hang
+# them on leaves far from their buffers or on an upper tree net, and after
+# the first global route these sinks then read clock slew far over the
+# limit of 60 ps at the typical corner.
 #
 # A register or clock gate further than FRR_LEAF_REACH (Manhattan, um) from
 # the buffer that drives it is a stray. Strays are grouped by the net that

@@ -1,11 +1,11 @@
 # MACRO STRAPS
 # The core's M5 straps stand every step of half the strap pitch, VDD and VSS
-# in turn. Around the SRAM macros that leaves two kinds of long feed, both
-# seen on monitor-19. A register file (8.36 um) is crossed by one strap of a
-# net, so its whole current runs along its supply bars into that one strap.
-# The rows beside a macro start at its halo, and their rails can run 7 um
-# from the row's end to the first strap of a net, so a clock buffer at the
-# row's end read 11 mV on VDD.
+# in turn. Around the SRAM macros that leaves two kinds of long feed. A
+# register file (8.36 um) is crossed by one strap of a net, so its whole
+# current runs along its supply bars into that one strap. The rows beside a
+# macro start at its halo, and their rails can run 7 um from the row's end
+# to the first strap of a net, so a cell at the row's end sees a large drop
+# on VDD.
 #
 # More straps go at the thirds of the step, VDD and VSS alternating every
 # 1.67 um with the core's own straps among them, so an added strap never

@@ -2,10 +2,10 @@
 # Each register behind an input port that is short of hold at the fast
 # corner gets delay cells in series at its own D pin while its hold falls
 # short and its setup slack can pay for one more, so that no delay sits on a
-# net that other endpoints share. An HB1xp67 there took 31 ps of setup at the
-# slow corner for 11.5 ps of hold at the fast one on monitor-19. Cells and
-# nets take different names, because Yosys refused the netlist of
-# monitor-20, whose cell port_hold7119 drove a wire of the same name.
+# net that other endpoints share. An HB1xp67 there takes more setup at the
+# slow corner than it gives hold at the fast one. Cells and nets take
+# different names, because Yosys refuses a netlist in which a cell drives a
+# wire of its own name.
 # Returns the number of cells put in.
 proc port_hold_cells {hold_target setup_cost} {
   set port_buffers 0

@@ -137,8 +137,8 @@ foreach net {VDD VSS} first {0 1} {
 # The stacks from M5 to M8 and the M8 to M9 vias take the cut pitches that the
 # DRC deck needs, because pdngen's default arrays put V6 and V8 cuts too close.
 # A stack also fills the whole crossing of an M5 strap and an M8 strap on M6,
-# 1.57 um tall where M6 may be at most 640 nm (M6.W.2 at every stack of
-# top-25), so its cut rows are limited.
+# 1.57 um tall where M6 may be at most 640 nm (M6.W.2), so its cut rows are
+# limited.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $::env(FRR_STACK_CUT_PITCH) \
