@@ -5,13 +5,14 @@ export NUM_CORES ?= 4
 
 # THREADS OF THE LAYOUT STAGES
 # Placement and routing repeat exactly only at a fixed thread count, so each
-# level's stages run at the count that built the figures the README gives
-# (monitor-20, remap-17, top-38), whatever NUM_CORES says. The engine's touch
-# and final stages run on two threads.
+# level's stages run at the count that built the figures in the README,
+# whatever NUM_CORES says. The engine's touch and final stages run on two
+# threads, and its patch on twelve.
 FRR_CORES_plane_monitor ?= 4
 FRR_CORES_remap_engine ?= 8
 FRR_CORES_remap_engine_touch ?= 2
 FRR_CORES_remap_engine_final ?= 2
+FRR_CORES_remap_engine_patch ?= 12
 FRR_CORES_frr_top ?= 12
 frr_cores = NUM_CORES=$(or $(FRR_CORES_$(1)_$(2)),$(FRR_CORES_$(1)))
 
@@ -160,7 +161,11 @@ include flow/targets.mk
 SIGNOFF_RESULTS := $(BUILD)/signoff_steps
 SIGNOFF_LEVELS := plane_monitor remap_engine frr_top
 SIGNOFF_CHECKS := targets targets-bad xcheck xcheck-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
-SIGNOFF_STEPS := $(addprefix final-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
+SIGNOFF_STEPS := $(addprefix layout-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
+# The last stage of each level's layout (flow/final_stages.mk)
+SIGNOFF_LAYOUT_plane_monitor := plane_monitor-final
+SIGNOFF_LAYOUT_remap_engine := remap_engine-final
+SIGNOFF_LAYOUT_frr_top := frr_top-patch
 
 .PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -175,15 +180,15 @@ signoff:
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
-$(addprefix signoff-step-final-,$(SIGNOFF_LEVELS)): signoff-step-final-%:
-	@.ci/step final-$* $(MAKE) --no-print-directory $*-final
-signoff-step-final-frr_top: signoff-step-final-plane_monitor signoff-step-final-remap_engine
+$(addprefix signoff-step-layout-,$(SIGNOFF_LEVELS)): signoff-step-layout-%:
+	@.ci/step layout-$* $(MAKE) --no-print-directory $(SIGNOFF_LAYOUT_$*)
+signoff-step-layout-frr_top: signoff-step-layout-plane_monitor signoff-step-layout-remap_engine
 
-$(addprefix signoff-step-signoff-,$(SIGNOFF_LEVELS)): signoff-step-signoff-%: signoff-step-final-%
-	@.ci/step --signoff --needs final-$* signoff-$* signoff run signoff/$*.toml
+$(addprefix signoff-step-signoff-,$(SIGNOFF_LEVELS)): signoff-step-signoff-%: signoff-step-layout-%
+	@.ci/step --signoff --needs layout-$* signoff-$* signoff run signoff/$*.toml
 signoff-step-signoff-frr_top: signoff-step-signoff-plane_monitor signoff-step-signoff-remap_engine
 
-$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%: signoff-step-final-frr_top
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%: signoff-step-layout-frr_top
 	@.ci/step $* $(MAKE) --no-print-directory $*
 include flow/flat.mk
 include flow/sims.mk

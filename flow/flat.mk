@@ -4,12 +4,13 @@ FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 
 # INPUTS
-FRR_FLAT_TOP_NETLIST ?= $(BUILD)/frr_top/9_final.v
-FRR_FLAT_TOP_SPEF ?= $(BUILD)/frr_top/9_final.spef
-FRR_FLAT_MONITOR_NETLIST ?= $(BUILD)/plane_monitor/9_final.v
-FRR_FLAT_MONITOR_SPEF ?= $(BUILD)/plane_monitor/9_final.spef
-FRR_FLAT_REMAP_NETLIST ?= $(BUILD)/remap_engine/9_final.v
-FRR_FLAT_REMAP_SPEF ?= $(BUILD)/remap_engine/9_final.spef
+include flow/final_stages.mk
+FRR_FLAT_TOP_NETLIST ?= $(BUILD)/frr_top/$(FINAL_STAGE_frr_top).v
+FRR_FLAT_TOP_SPEF ?= $(BUILD)/frr_top/$(FINAL_STAGE_frr_top).spef
+FRR_FLAT_MONITOR_NETLIST ?= $(BUILD)/plane_monitor/$(FINAL_STAGE_plane_monitor).v
+FRR_FLAT_MONITOR_SPEF ?= $(BUILD)/plane_monitor/$(FINAL_STAGE_plane_monitor).spef
+FRR_FLAT_REMAP_NETLIST ?= $(BUILD)/remap_engine/$(FINAL_STAGE_remap_engine).v
+FRR_FLAT_REMAP_SPEF ?= $(BUILD)/remap_engine/$(FINAL_STAGE_remap_engine).spef
 
 FLAT_ENV = FRR_FLAT_TOP_NETLIST=$(FRR_FLAT_TOP_NETLIST) FRR_FLAT_TOP_SPEF=$(FRR_FLAT_TOP_SPEF) \
   FRR_FLAT_MONITOR_NETLIST=$(FRR_FLAT_MONITOR_NETLIST) FRR_FLAT_MONITOR_SPEF=$(FRR_FLAT_MONITOR_SPEF) \

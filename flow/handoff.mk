@@ -7,10 +7,11 @@ HANDOFF_CORNERS := slow fast
 # The partitions' views come from their final databases. Another stage
 # (HANDOFF_SOURCE=5_place) serves while the flow is being built, and then no
 # stage is brought up to date first. The top's layout and netlist are always
-# the final stage's, since only it writes the merged layout, and
+# its final database's, since only that stage writes the merged layout, and
 # HANDOFF_TOP_SOURCE moves only its constraints and parasitics.
-HANDOFF_SOURCE ?= 9_final
-HANDOFF_TOP_SOURCE ?= 9_final
+include flow/final_stages.mk
+HANDOFF_SOURCE ?=
+HANDOFF_TOP_SOURCE ?=
 
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_TOP_SOURCE=$(HANDOFF_TOP_SOURCE)
@@ -36,7 +37,7 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_TARGETS)
 
 # VIEWS OF EACH LEVEL
-handoff_flow = $(if $(filter 9_final,$(HANDOFF_SOURCE)),$(if $(filter frr_top,$(1)),frr_top-final,$(1)-views))
+handoff_flow = $(if $(HANDOFF_SOURCE),,$(if $(filter frr_top,$(1)),frr_top-patch,$(1)-views))
 
 define handoff_rules
 handoff-$(1): $(call handoff_flow,$(1))
@@ -85,7 +86,7 @@ handoff-flat:
 
 # VIEW CHECK
 HANDOFF_CHECK_LEVELS ?= $(HANDOFF_PARTITIONS) frr_top
-HANDOFF_TOP_DB ?= $(BUILD)/frr_top/9_final.odb
+HANDOFF_TOP_DB ?= $(BUILD)/frr_top/$(FINAL_STAGE_frr_top).odb
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_DIR)/frr_top/frr_top.v
 HANDOFF_FAULTS := ports liberty clock direction layer side order facing
 CHECK_VIEWS_ENV = FRR_HANDOFF_DIR=$(HANDOFF_DIR) FRR_CHECK_LEVELS="$(HANDOFF_CHECK_LEVELS)" \
@@ -106,7 +107,7 @@ handoff-sdc-bad:
 # remap engine, and its target succeeds only when the check names both.
 HANDOFF_GDS ?= $(HANDOFF_DIR)/frr_top/frr_top.gds
 HANDOFF_GDS_PARTITIONS ?= plane_monitor:4:$(BUILD)/plane_monitor/views/plane_monitor.gds \
-  remap_engine:1:$(BUILD)/remap_engine/views/remap_engine.gds
+  remap_engine:1:$(BUILD)/remap_engine/$(FINAL_VIEWS_remap_engine)/remap_engine.gds
 
 handoff-gds-bad:
 	@mkdir -p $(HANDOFF_WORK)
@@ -140,9 +141,18 @@ export NUM_CORES ?= 4
 
 LEVEL := $(HANDOFF_LEVEL)
 OUT := $(abspath $(BUILD)/$(LEVEL))
+
+# The top's constraints are timed on the views of its partitions' final
+# databases, which its patch read.
+ifeq ($(LEVEL),frr_top)
+HANDOFF_VIEWS := $(foreach level,$(FRR_PARTITIONS),$(abspath $(FRR_VIEW_HOME))/$(level)/$(FINAL_VIEWS_$(level))/$(level))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(HANDOFF_VIEWS))
+export FRR_FAST_LIBS = $(addsuffix _fast.lib,$(HANDOFF_VIEWS))
+endif
 VIEWS := $(HANDOFF_DIR)/$(LEVEL)
 WORK := $(HANDOFF_WORK)/$(LEVEL)
-SOURCE := $(if $(filter frr_top,$(LEVEL)),$(HANDOFF_TOP_SOURCE),$(HANDOFF_SOURCE))
+SOURCE := $(or $(if $(filter frr_top,$(LEVEL)),$(HANDOFF_TOP_SOURCE),$(HANDOFF_SOURCE)),$(FINAL_STAGE_$(LEVEL)))
+VIEW_NAME := $(if $(filter $(FINAL_STAGE_$(LEVEL)),$(SOURCE)),$(FINAL_VIEWS_$(LEVEL)),views)
 SOURCE_SPEF := $(wildcard $(OUT)/$(SOURCE).spef)
 BUDGET_TABLE ?= $(VIEWS)/$(LEVEL)_budgets.rst
 
@@ -155,20 +165,21 @@ ifeq ($(LEVEL),frr_top)
 # holds each merged cell to the layout that the top's views took.
 views:
 	@mkdir -p $(VIEWS)
-	@$(call need,$(OUT)/9_final.gds) && $(call need,$(OUT)/9_final.v)
-	cp $(OUT)/9_final.gds $(VIEWS)/frr_top.gds
-	cp $(OUT)/9_final.v $(VIEWS)/frr_top.v
+	@$(call need,$(OUT)/$(FINAL_STAGE_frr_top).gds) && $(call need,$(OUT)/$(FINAL_STAGE_frr_top).v)
+	cp $(OUT)/$(FINAL_STAGE_frr_top).gds $(VIEWS)/frr_top.gds
+	cp $(OUT)/$(FINAL_STAGE_frr_top).v $(VIEWS)/frr_top.v
 	$(PYTHON_EXE) flow/scripts/handoff_gds.py $(VIEWS)/frr_top.gds frr_top \
-	  plane_monitor:4:$(FRR_VIEW_HOME)/plane_monitor/views/plane_monitor.gds \
-	  remap_engine:1:$(FRR_VIEW_HOME)/remap_engine/views/remap_engine.gds
+	  plane_monitor:4:$(FRR_VIEW_HOME)/plane_monitor/$(FINAL_VIEWS_plane_monitor)/plane_monitor.gds \
+	  remap_engine:1:$(FRR_VIEW_HOME)/remap_engine/$(FINAL_VIEWS_remap_engine)/remap_engine.gds
 else
 # The views target writes the abstract, the netlist and each corner's timing
 # model in a session of its own.
 views:
-	$(MAKE) --no-print-directory -f flow/frr_top/views.mk LEVEL=$(LEVEL) BUILD=$(BUILD) FRR_VIEW_SOURCE=$(SOURCE) views
+	$(MAKE) --no-print-directory -f flow/frr_top/views.mk LEVEL=$(LEVEL) BUILD=$(BUILD) FRR_VIEW_SOURCE=$(SOURCE) \
+	  FRR_VIEW_NAME=$(VIEW_NAME) views
 	@mkdir -p $(VIEWS)
-	cp $(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v $(VIEWS)/
-	cp $(foreach corner,slow typical fast,$(OUT)/views/$(LEVEL)_$(corner).lib) $(VIEWS)/
+	cp $(OUT)/$(VIEW_NAME)/$(LEVEL).lef $(OUT)/$(VIEW_NAME)/$(LEVEL).v $(VIEWS)/
+	cp $(foreach corner,slow typical fast,$(OUT)/$(VIEW_NAME)/$(LEVEL)_$(corner).lib) $(VIEWS)/
 endif
 
 # CONSTRAINTS OF EACH MODE

@@ -10,10 +10,12 @@ ifneq ($(LEVEL_ROUTE_SETTINGS),)
 include $(LEVEL_ROUTE_SETTINGS)
 endif
 
+include flow/patch_settings.mk
+
 ROUTE_INPUTS := flow/route_settings.mk $(LEVEL_ROUTE_SETTINGS) $(SCRIPTS)/open_corners.tcl $(SCRIPTS)/stage_report.tcl \
   $(SCRIPTS)/clock_figures.tcl
 
-.PHONY: cts global_route detail_route eco touch final
+.PHONY: cts global_route detail_route eco touch final patch
 
 cts:
 	$(call run_stage,6_cts,5_place,$(SCRIPTS)/cts.tcl $(SCRIPTS)/pin_buffers.tcl $(SCRIPTS)/leaf_repair.tcl $(FRR_CLOCK_TRUNK_TCL) $(FRR_CLOCK_VIEWS) $(ROUTE_INPUTS),\
@@ -54,3 +56,12 @@ final:
 	  $(call openroad_stage,9_final,$(FRR_FINAL_SOURCE),final) && \
 	  $(ORFS_MAKE) do-gds > $(OUT)/9_gds.log 2>&1 && \
 	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/9_final.gds)
+
+# The patch takes the final database and mends what the routed layout leaves
+# over the supply and electrical limits, routing only the nets that it
+# changes. Its layout is streamed with the partitions' patched layouts.
+patch:
+	$(call run_stage,10_patch,9_final,$(SCRIPTS)/patch.tcl flow/patch_settings.mk $(LEVEL_PATCH_SETTINGS) flow/final_stages.mk $(ROUTE_INPUTS) $(PATCH_VIEW_FILES),\
+	  FRR_STAGE_LOG=$(OUT)/10_patch.log $(PATCH_ENV) $(call openroad_stage,10_patch,9_final,patch) && \
+	  $(ORFS_MAKE) do-gds $(PATCH_GDS) > $(OUT)/10_gds.log 2>&1 && \
+	  cp $(ORFS_RESULTS)/6_final.gds $(OUT)/10_patch.gds)

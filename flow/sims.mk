@@ -4,7 +4,8 @@ SIM_MAKE = $(MAKE) --no-print-directory -f flow/sims.mk BUILD=$(BUILD)
 
 # Netlists come from each level's final database, and SCAN_SOURCE=5_place
 # takes the placed ones. SCAN_DB_<level> names another database for one level.
-SCAN_SOURCE ?= 9_final
+include flow/final_stages.mk
+SCAN_SOURCE ?=
 SCAN_LEVELS ?= plane_monitor remap_engine frr_top
 SCAN_BAD_LEVEL ?= plane_monitor
 SCAN_PARTITIONS = plane_monitor remap_engine
@@ -42,7 +43,7 @@ xcheck-bad: $(XCHECK_BENCH)
 # The kit's models exist for the RVT cells alone, so the simulation copy of a
 # netlist maps the other threshold voltages onto them. The cells are the same
 # apart from their timing.
-scan_db = $(or $(SCAN_DB_$(1)),$(BUILD)/$(1)/$(SCAN_SOURCE).odb)
+scan_db = $(or $(SCAN_DB_$(1)),$(BUILD)/$(1)/$(or $(SCAN_SOURCE),$(FINAL_STAGE_$(1))).odb)
 SCAN_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(SIM_CELLS)/asap7sc7p5t_$(group)_RVT_*.v) macros/*.sv
 
 # A netlist is written afresh on every run, because the source can change

@@ -3,9 +3,10 @@
 # on the placed ones. Each level's IR share is the sign-off's own ir check.
 TARGET_LEVELS := frr_top $(LEVELS)
 TARGET_NAMES := partition_utilization channel_width outline_aspect pin_order slvt_share
-TARGET_STAGE ?= 9_final
+include flow/final_stages.mk
+TARGET_STAGE ?=
 TARGET_OUT ?= $(BUILD)/targets
-TARGET_ENV = $(foreach level,$(TARGET_LEVELS),FRR_DB_$(level)=$(BUILD)/$(level)/$(TARGET_STAGE).odb) \
+TARGET_ENV = $(foreach level,$(TARGET_LEVELS),FRR_DB_$(level)=$(BUILD)/$(level)/$(or $(TARGET_STAGE),$(FINAL_STAGE_$(level))).odb) \
   $(foreach level,$(LEVELS),FRR_START_DB_$(level)=$(BUILD)/$(level)/4_scan.odb)
 
 .PHONY: targets targets-bad

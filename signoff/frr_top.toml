@@ -3,8 +3,8 @@ design = "designs/frr_top.json"
 
 [files]
 synth = "build/frr_top/1_synth.v"
-odb = "build/frr_top/9_final.odb"
-gds = "build/frr_top/9_final.gds"
+odb = "build/frr_top/10_patch.odb"
+gds = "build/frr_top/10_patch.gds"
 
 # MODES
 [[mode]]

@@ -56,7 +56,7 @@ top-picture:
 
 top-picture-final:
 	mkdir -p runs
-	FRR_INPUT_DB=$(OUT)/9_final.odb FRR_PICTURE=$(abspath runs/frr_top_final.png) FRR_PICTURE_RESOLUTION=0.5 \
+	FRR_INPUT_DB=$(OUT)/10_patch.odb FRR_PICTURE=$(abspath runs/frr_top_final.png) FRR_PICTURE_RESOLUTION=0.5 \
 	  openroad -no_init -exit -log $(OUT)/picture_final.log $(TOP_SCRIPTS)/picture.tcl > /dev/null
 
 # IR SOURCE TABLES

@@ -5,8 +5,8 @@ source [file dirname [info script]]/open_corners.tcl
 # The ECO stage before this one routes every signal net again, and from one
 # such route to the next the monitor's worst endpoints move by several ps.
 # Routing only the nets that a repair changes, with every other wire kept,
-# stops the detailed router with checkConnectivity errors on unchanged nets
-# and a segmentation fault. This stage therefore changes only the threshold
+# does not converge in the partitions, because the rerouted nets find no
+# room among the kept wires. This stage therefore changes only the threshold
 # voltage of cells. The platform's R, L and SL views of a cell differ only in
 # their implant layers, so each wire stays as it is and nothing is placed or
 # routed again.

@@ -28,11 +28,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # INPUT FILES
 set netlists [list \
-  FRR_FLAT_TOP_NETLIST [setting FRR_FLAT_TOP_NETLIST build/frr_top/9_final.v] \
+  FRR_FLAT_TOP_NETLIST [setting FRR_FLAT_TOP_NETLIST build/frr_top/10_patch.v] \
   FRR_FLAT_MONITOR_NETLIST [setting FRR_FLAT_MONITOR_NETLIST build/plane_monitor/9_final.v] \
   FRR_FLAT_REMAP_NETLIST [setting FRR_FLAT_REMAP_NETLIST build/remap_engine/9_final.v]]
 set parasitics [list \
-  FRR_FLAT_TOP_SPEF [setting FRR_FLAT_TOP_SPEF build/frr_top/9_final.spef] \
+  FRR_FLAT_TOP_SPEF [setting FRR_FLAT_TOP_SPEF build/frr_top/10_patch.spef] \
   FRR_FLAT_MONITOR_SPEF [setting FRR_FLAT_MONITOR_SPEF build/plane_monitor/9_final.spef] \
   FRR_FLAT_REMAP_SPEF [setting FRR_FLAT_REMAP_SPEF build/remap_engine/9_final.spef]]
 set sdc_file [setting FRR_FLAT_SDC constraints/frr_top.$mode.sdc]

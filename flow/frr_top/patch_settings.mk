@@ -1,0 +1,2 @@
+# ROUTING
+export FRR_PATCH_ROUTE = incremental
