@@ -70,6 +70,15 @@ foreach net [$block getNets] {
   }
 }
 repair_design -slew_margin $::env(FRR_PATCH_REPAIR_MARGIN) -cap_margin $::env(FRR_PATCH_REPAIR_MARGIN) -verbose
+
+# HOLD ON THE REPAIRED NETS
+# A repaired net is faster, and where its slow edge had covered the clock
+# skew to a load, that load now misses hold (a scan input in the top's
+# registers). Hold repair takes the repaired nets and the nets that repair
+# made, with every other net still held.
+unset_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(FRR_HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(FRR_HOLD_CELLS)]
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
