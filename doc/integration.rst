@@ -24,7 +24,7 @@ these files is kept in the repository.
    * - File
      - Contents
    * - ``frr_top/frr_top.gds``
-     - The top's layout from its final stage, with both partitions' layouts
+     - The top's layout from its patch stage, with both partitions' layouts
        merged in
    * - ``frr_top/frr_top.v``
      - The top's final netlist, partitions as instances of their modules
@@ -126,7 +126,7 @@ when the check names them all.
 Outline and pins
 ----------------
 
-The routed top of run ``top-39`` is 582.120 x 145.530 um (4.000:1,
+The routed top of run ``top-40`` is 582.120 x 145.530 um (4.000:1,
 84,716 um2) with plain channels of 5.964 and 6.012 um between the monitors,
 on the final databases of ``monitor-20`` and ``remap-18``. Figures below
 name their run; those of ``top-25`` and earlier are on the first outline,
@@ -313,10 +313,10 @@ corners. Port budgets count from the mean clock arrival at the registers.
      - Slow corner
      - Fast corner
      - Run
-   * - top, mean of the top's registers, extracted (final stage)
-     - 469.1 ps
-     - 283.5 ps
-     - ``top-39``
+   * - top, mean of the top's registers, extracted (patch stage)
+     - 467.2 ps
+     - 282.1 ps
+     - ``top-40``
    * - monitor, view's ``min_clock_tree_path`` and ``max_clock_tree_path``
      - 232.0 and 305.6 ps
      - 147.9 and 206.4 ps
@@ -334,14 +334,14 @@ corners. Port budgets count from the mean clock arrival at the registers.
 The two partitions' register means stand 8.3 ps apart at the slow corner
 and 13.9 ps at the fast one, within the plan's 15 ps, and the trunk still
 hangs the monitors' pins one or two stages below the engine's, as it was
-built when they stood 35 ps apart. On ``top-39`` the top's port registers
-stand within -33.4 to +19.9 ps of its register mean at the slow corner and
--22.4 to +16.6 ps at the fast one (final stage report). Its sign-off clocks
-check fails on the clock slew of one register of plane 3's configuration
-port, 67.0 ps at the typical corner against 60 ps (``signoff/pending``).
+built when they stood 35 ps apart. On ``top-40`` the top's port registers
+stand within -33.5 to +21.5 ps of its register mean at the slow corner and
+-22.5 to +16.6 ps at the fast one (patch stage report). Its sign-off clocks
+check passes: port skew 32.5 ps at SS, 26.7 ps at TT and 23.4 ps at FF, and
+clock slew 44.7 ps at TT.
 Before the trunk balanced on the register means (``top-33``), the engine's
 registers came about 86 ps after the top's mean at the fast corner and hold
-at its lookup pins missed by 97.8 ps; on ``top-39`` it misses by 12.9 ps at
+at its lookup pins missed by 97.8 ps; on ``top-40`` it misses by 14.1 ps at
 its response pin. The partitions' models carry both clock tree paths at
 every corner, and ``make handoff-check`` prints them for each hand-off.
 
@@ -495,21 +495,21 @@ instance's own final netlist and SPEF, at the slow and the fast corner in
 both modes, with the top's project constraints, and ``make handoff`` copies
 its reports and summaries into ``build/handoff/flat/``. runs/ keeps the
 summary tables of each such run in the record Flat timing across the levels.
-The last, on ``top-39`` with ``monitor-20`` and ``remap-18``:
+The last, on ``top-40`` with ``monitor-20`` and ``remap-18``:
 
 ============= ============ ============ ============ ============
 Corner, mode  Setup (ps)   Setup TNS    Hold (ps)    Hold TNS
 ============= ============ ============ ============ ============
-slow, func    -53.9        -588.0       +2.9         0.0
-slow, shift   +4,084.5     0.0          +23.4        0.0
-fast, func    +122.9       0.0          -3.8         -17.9
-fast, shift   +4,239.6     0.0          +3.7         0.0
+slow, func    -53.9        -681.7       +2.9         0.0
+slow, shift   +4,082.8     0.0          +23.5        0.0
+fast, func    +121.2       0.0          -3.8         -18.2
+fast, shift   +4,239.6     0.0          +3.1         0.0
 ============= ============ ============ ============ ============
 
 The worst setup path lies inside the remap engine and the worst hold path
-between two of the top's aggregator mirror words. Every path through the
-partitions' pins meets both checks; the engine's pins read +41.0 ps of
-setup (slow) and +0.9 ps of hold (fast).
+between two of the top's aggregator mirror words. Paths through the
+partitions' pins meet both checks except hold at the engine's pins, which
+reads -0.7 ps (fast), with +49.6 ps of setup (slow).
 
 The hand-off's top constraints time the top against the partitions' models.
 For a flat run, take ``constraints/frr_top.MODE.sdc``, which also derates
@@ -527,9 +527,10 @@ Estimates and open items
 * Both SPEF files of a level come from the kit's one set of extraction rules.
 * No level meets timing: the monitor misses hold by 4.0 ps, the remap
   engine setup by 53.9 ps and hold by 14.0 ps, and the top setup by
-  22.8 ps and hold by 12.9 ps at the engine's pins (the pending list of the
-  sign-off). Flat timing on ``top-39`` misses setup by 53.9 ps inside the
-  engine and hold by 3.8 ps in the top's aggregator.
+  22.8 ps and hold by 14.1 ps at the engine's pins (the pending list of the
+  sign-off). Flat timing on ``top-40`` misses setup by 53.9 ps inside the
+  engine and hold by 3.8 ps in the top's aggregator, and by 0.7 ps at the
+  engine's pins.
 * The remap engine's route has 3 violations and 1 LVS short, so the merged
   GDS is not yet clean. The top's own route and LVS are clean
-  (``top-39``).
+  (``top-40``).

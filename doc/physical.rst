@@ -92,6 +92,16 @@ database, so a stage runs again only when the content of an input changes.
      - Fill, DEF, netlist, extraction (SPEF), reports and the GDS by the
        platform's merge; the partitions' take the touch stage's database
        and the top's the detailed route's
+   * - patch
+     - ``patch.tcl``
+     - On the final database and its SPEF: design repair of the nets over
+       the slew or capacitance limit with every other net held, a second
+       leaf buffer for the far registers of a leaf over the clock slew
+       limit, free-running clock buffers that share a rail point parted
+       (where the level asks), legalization of the changed cells with a
+       free site on each side, and a route of only the changed nets or of
+       every net; the top's layout is this stage's (``10_patch``), and the
+       partitions hand over their final stage's
 
 We stitch the chains in the global placement session and repair in a fresh
 one. Repair in the same session as the stitch stopped with a segmentation

@@ -43,9 +43,20 @@ Flow
    * - ``frr_top-picture``
      - ``picture.tcl``
      - ``runs/frr_top_place.png`` at 0.5 um a pixel
+   * - ``frr_top-cts`` to ``frr_top-final``
+     - the partitions' route stages
+     - Clock trunk and tree, global route, detailed route, final stage
+       (``doc/physical.rst``)
+   * - ``frr_top-patch``
+     - ``patch.tcl``
+     - Design repair of the 26 nets over the slew limit, a second leaf
+       buffer for the far registers of the one leaf over the clock slew
+       limit, and an incremental route of the changed nets; its database
+       (``10_patch``) is the top's layout for sign-off and hand-off, and it
+       reads the partitions' final views
    * - ``frr_top-picture-final``
      - ``picture.tcl``
-     - ``runs/frr_top_final.png`` of the final stage at 0.5 um a pixel:
+     - ``runs/frr_top_final.png`` of the patch stage at 0.5 um a pixel:
        partitions, the top's cells and the clock's wires, without signal
        nets, power grid, physical cells or heat maps
 

@@ -422,6 +422,14 @@ reached. Record: clock tree and global route of the partitions.
      - 21 (last route)
      - 21,517 / 6,439 (final)
      - 3 router violations, DRC passes
+   * - remap-18 patch
+     - the patch stage on ``remap-18``'s final database: nine free-running clock buffers moved off shared rail points and the five hold cells over the capacitance limit resized; the 24 changed nets routed alone (new guides, 8 threads; old guides, 7 threads), then every net from a new global route (12 threads) and more rounds on that route (7 threads); not kept, ``remap-18`` handed over (record: the patch stage)
+     - -107.0 (whole route, stage report)
+     - -4,313.5 (whole route)
+     - -0.5 fast (whole route)
+     - 13 (new global route)
+     - 21,517 / 6,439 (whole route)
+     - 374 and 272 (changed nets alone), 29 (whole route), 58 (more rounds)
 
 ``monitor-20 touch`` was built again from the RTL with the engine and the
 top of commit 16ba9be (its own RTL unchanged, 4 threads): its global route
@@ -794,9 +802,17 @@ and the cell area of the top logic after placement, taps excluded.
      - 0
      - 84,716 / 4,478 (final)
      - no router violation, DRC and LVS pass
+   * - top-40
+     - the patch stage on ``top-39``'s final database at 12 threads: design repair of the 26 nets over the slew limit (31 buffers, one resized cell), hold repair on them (one buffer), a second leaf buffer for the two far registers of plane 3's configuration port leaf, incremental route of the 62 changed nets to no violation in 4 rounds, GDS; whole sign-off run, SIGNOFF OPEN on slack, electrical and levels, and flat timing (record: the patch stage)
+     - -22.8 (patch stage and sign-off), -53.9 (flat, inside the engine)
+     - -158.7 (patch stage)
+     - -15.7 fast (patch stage), -14.1 fast at the engine's pins (sign-off), -3.8 fast (flat)
+     - 0
+     - 84,716 / 4,486 (patch stage)
+     - no router violation, DRC and LVS pass
 
-``top-39`` is the top whose whole sign-off run is recorded last;
-``frr_top_final.png`` pictures it. ``top-38`` had the run before it. ``top-36`` (release 1.0) and ``top-35``
+``top-40`` is the top whose whole sign-off run is recorded last;
+``frr_top_final.png`` pictures it. ``top-39`` had the run before it. ``top-38`` had the run before it. ``top-36`` (release 1.0) and ``top-35``
 had the runs before. The routed ``top-32`` had the first whole run at 4:1, and
 ``frr_top_place.png`` pictures the placed ``top-30``. ``top-22`` met the placement target of
 -42 ps or better.

@@ -15,13 +15,17 @@ and count no attempts of their own.
 flat_timing
 -----------
 
-Handed over, ``top-39`` with ``monitor-20`` and ``remap-18``: setup -53.9 ps
+Handed over, ``top-40`` with ``monitor-20`` and ``remap-18``: setup -53.9 ps
 (slow, func) inside the remap engine, its own worst path into
 ``g_bank[2].u_bank.sweep_plane[0]``, and hold -3.8 ps (fast, func) between
 two of the aggregator's mirror words. Every other corner and mode meets
-both checks, and every path through the partitions' pins meets them too
-(``u_remap``'s worst +41.0 ps of setup, slow, and +0.9 ps of hold, fast).
-This is the best figure.
+both checks. Paths through the partitions' pins meet them too except at
+``u_remap``'s pins, whose worst hold is -0.7 ps at the fast corner (+49.6 ps
+of setup, slow). The best figure is ``top-39``'s, with the same worst
+slacks and +0.9 ps of hold at ``u_remap``'s pins: on ``top-40`` the patch
+stage's router moved part of the trunk's root net, and the top's registers
+are clocked about 1.4 ps earlier at the fast corner (record: the patch
+stage).
 
 The row follows from two others: the setup repeats the engine's own
 sign-off run (``remap_engine:slack``) and the hold the top's own logic
@@ -59,6 +63,13 @@ on the 4:1 levels.
      - ``top-38``: -237.0 ps setup, -52.5 ps hold (fast)
      - -53.9 ps setup, -3.8 ps hold (fast)
      - the mask copies, the scan chain ends and the TIMEOUT clock gate
+   * - ``top-40``
+     - Not aimed at the row: the patch stage's slew repair and clock leaf,
+       with hold repair on the repaired nets
+     - ``top-39``: +0.9 ps hold (fast) at ``u_remap``'s pins
+     - -53.9 ps setup, -3.8 ps hold (fast), -0.7 ps hold at ``u_remap``'s
+       pins
+     - the patch stage
 
 No attempt is aimed at this row alone. Its figures move with the engine's
 own slack and with the top's hold, whose attempts are counted under those
@@ -242,9 +253,13 @@ misses.
      - 1,219 pins over at SS
      - the mask copies, the scan chain ends and the TIMEOUT clock gate
 
-One attempt is recorded; a second and a third have not been made. No
-attempt on the scan and sequence pins of banks 0 and 1 or on the five
-capacitance misses is recorded.
+One attempt is recorded on the slew misses; a second and a third have not
+been made. On the five capacitance misses, all hold cells (HB4xp67, whose
+limit is 23.04 fF at every threshold voltage) driving scan wires of 40 um
+or more, the patch stage resized the five cells by design repair. Its
+route did not keep the engine's routing and timing (``remap_engine:ir``),
+so the handed-over layout keeps them, and this attempt is the first on
+them (record: the patch stage).
 
 remap_engine:routing
 --------------------
@@ -322,23 +337,59 @@ between the VSS straps at x 97.5 and 107.5 um. Three rail points stand over
 7 mV, and VDD passes. ``remap-17`` met the limit at 0.94% with the same grid
 rule; ``remap-18``'s core is 0.86 um narrower, which moved the straps beside
 the banks, and its tree put the two buffers side by side. No attempt has
-been made. Moving one of the two buffers, or a VSS strap at x 100.833 or
-104.167 um, would be the next.
+been made on the handed-over layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 15 15 16
+
+   * - Run
+     - Change and cause
+     - Before
+     - After
+     - Record
+   * - ``remap-18`` patch
+     - Nine buffers of the free-running tree moved off the rail points that
+       they shared, ``clkbuf_2_1_0_clk`` five rows from
+       ``clkbuf_2_0_0_clk``, with the 24 changed nets routed again alone
+       (new guides, then old guides)
+     - 3 router violations
+     - 374 and 272 router violations after their last rounds; drop not
+       read
+     - the patch stage
+   * - ``remap-18`` patch
+     - The same moves with every net routed again from a new global route,
+       and more rounds on that route
+     - 3 router violations, -53.9 ps setup
+     - 29 router violations (58 after more rounds), -107.0 ps setup in the
+       stage report; drop not read
+     - the patch stage
+
+The moves go by the rule that the drop calls for, but no route of them kept
+the engine's routing and timing, so the handed-over layout stays
+``remap-18``'s. One attempt is counted (the rail moves, in three routing
+forms). A VSS strap at x 100.833 or 104.167 um, which needs the engine's
+grid and route again, has not been tried.
 
 frr_top:slack
 -------------
 
-Handed over, ``top-39``: setup 22.8 ps short (SS, func, 21 endpoints),
-``gen_plane[1].u_spine.spine_path[6]`` into
+Handed over, ``top-40`` (``top-39`` with the patch stage): setup 22.8 ps
+short (SS, func, 21 endpoints), ``gen_plane[1].u_spine.spine_path[6]`` into
 ``u_aggregator.gen_plane[1].u_list.endpoint[7]`` through 778 ps of the
-aggregator's path-list compare. Hold is 12.9 ps short at FF on 38
+aggregator's path-list compare. Hold is 14.1 ps short at FF on 40
 endpoints, in both modes, the worst at the remap engine's response, insert
 and lookup pins (``response_ready``), whose nets the top holds free of cells
 and whose checks carry the engine's own 5% OCV. Apart from those pins the
-final stage's report reads -4.5 ps at FF (``event2_data[62]`` into
-``gen_plane[2].u_skid.spare_data[62]``). This is the best setup figure;
-``top-36`` had -24.6 ps of hold at the engine's pins before their checks
-carried the engine's OCV.
+patch stage's report reads -5.8 ps at FF (``event2_data[62]`` into
+``gen_plane[2].u_skid.spare_data[62]``). This is the best setup figure. The
+best hold figure is ``top-39``'s, -12.9 ps at the engine's pins and -4.5 ps
+apart from them: the patch stage's router moved part of the trunk's root
+net (``clock_trunk_0_0_net``, 1.1 fF less), the branch to the top's
+registers comes 1.4 ps earlier at FF and 1.9 ps at SS, and the port
+budgets, which count from the register mean, come earlier with it (record:
+the patch stage). ``top-36`` had -24.6 ps of hold at the engine's pins
+before their checks carried the engine's OCV.
 
 The TIMEOUT register's clock gate now stands with its registers in the west
 region, and their clocks come 32 ps before the register mean at SS on the
@@ -393,6 +444,13 @@ final stage's extraction (436.9 to 437.4 ps against 469.1 ps), where
      - ``top-38``: -71.1 ps setup, -52.5 ps hold (FF)
      - -22.8 ps setup, -12.9 ps hold (FF) at the engine's pins
      - the mask copies, the scan chain ends and the TIMEOUT clock gate
+   * - ``top-40``
+     - Not aimed at the row: the patch stage's slew repair, clock leaf and
+       incremental route, in which the router moved part of the trunk's
+       root net
+     - ``top-39``: -22.8 ps setup, -12.9 ps hold (FF)
+     - -22.8 ps setup, -14.1 ps hold (FF) at the engine's pins
+     - the patch stage
 
 Four different attempts are recorded: the trunk's balance on the
 partitions' registers, the TIMEOUT register beside the decoder, the delay
@@ -407,15 +465,12 @@ the top's input port paths and has not been built.
 frr_top:electrical
 ------------------
 
-Handed over, ``top-39``: 63 pins over the 320 ps slew limit at SS and none
-at TT or FF. The worst, 391.5 ps at ``_37803_/B1``, is on net ``_10908_``,
-which an INVx1 at (332.8, 76.4) um drives 90 um west along the spine. 168
-lookup, insert and response ports meet the remap engine's pins with no
-buffer, since the top holds those nets free of cells where the ports stand
-one core margin from the engine's pins with no row between.
-
-The best slew figure is ``top-38``'s: 6 pins at SS (worst 359.0 ps at
-``_37050_/A``) and 1 at FF.
+Handed over, ``top-40``: 3 pins over the 320 ps slew limit at SS (worst
+321.0 ps at ``_37993_/A1``) and none at TT or FF. 168 lookup, insert and
+response ports meet the remap engine's pins with no buffer, since the top
+holds those nets free of cells where the ports stand one core margin from
+the engine's pins with no row between. This is the best slew figure
+(``top-38`` had 6 pins at SS, ``top-39`` 63).
 
 .. list-table::
    :header-rows: 1
@@ -439,54 +494,23 @@ The best slew figure is ``top-38``'s: 6 pins at SS (worst 359.0 ps at
      - ``top-38``: 6 pins over at SS
      - 63 pins over at SS
      - the mask copies, the scan chain ends and the TIMEOUT clock gate
+   * - ``top-40``
+     - The patch stage's design repair of the 26 nets over the limit on the
+       final stage's extraction, with every other net held, and an
+       incremental route of the changed nets
+     - ``top-39``: 63 pins over at SS (worst 391.5 ps)
+     - 3 pins over at SS (worst 321.0 ps)
+     - the patch stage
 
-One attempt is recorded on the slew misses, ``top-36``'s repair on the
-last route's wires; ``top-39`` was not aimed at them. A second and a third
-have not been made, and no ECO's design repair has been run on
-``top-39``'s routed database. The unbuffered ports have no attempt on the
-4:1 outline. The north strip that held the north pins' port buffers on the
+Two attempts are recorded on the slew misses, ``top-36``'s repair on the
+last route's wires and ``top-40``'s patch; ``top-39`` was not aimed at them.
+The three pins left lie within 1.1 ps of the limit. The unbuffered ports
+have no attempt on the 4:1 outline. The north strip that held the north pins' port buffers on the
 first outline (record: port buffers of the north and scan pins) was folded
 into the engine row to keep the die within the specification's area
 (record: the top at 4:1 with the north strip folded), and the strip of two
 rows proposed in the record of the top's input port paths has not been
 built.
-
-frr_top:clocks
---------------
-
-Handed over, ``top-39``: 67.0 ps of clock slew at TT against 60 ps at one
-register clock pin, ``gen_plane[3].u_config_port.config_address[1]``, at the
-east end of plane 3's configuration port branch. Port skew passes, with the
-port registers within -33.4 to +19.9 ps of the register mean at SS in the
-final stage's report; sign-off reads 32.4 ps at SS over 838 port registers. This is
-the best figure; ``top-36`` read 81.7 ps of clock slew at 5 pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 16 16 16
-
-   * - Run
-     - Change and cause
-     - Before
-     - After
-     - Record
-   * - ``top-37``
-     - The partitions' leaf repair at the top's clock stage (sinks more
-       than 32 um from their buffer get a leaf of their own), since the tree
-       builder hung one word's registers up to 56 um from their leaf. Global
-       route only, not landed.
-     - ``top-36`` global route: 95.8 ps clock slew (SS)
-     - 50.4 ps clock slew (SS), setup -37.6 ps against -26.0 ps
-     - the top's clock trunk
-   * - ``top-39``
-     - The TIMEOUT clock gate with its registers, and the scan chains' ends
-       among the port registers that the global route balances
-     - ``top-38``: port skew 43.2 ps at SS
-     - port skew passes, clock slew 67.0 ps at TT at one pin
-     - the mask copies, the scan chain ends and the TIMEOUT clock gate
-
-Two attempts are recorded. Neither was aimed at the one slow clock pin
-at plane 3's configuration port, and a third has not been made.
 
 frr_top:levels
 --------------

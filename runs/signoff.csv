@@ -7,20 +7,20 @@ frr_top,bench_lookup_latency,5
 frr_top,bench_lookup_rate,1
 frr_top,bench_range_depth,1024
 frr_top,bench_sweep_cycles,128
-frr_top,cell_area_um2,4478.17
+frr_top,cell_area_um2,4485.81
 frr_top,core_area_um2,83931.2
 frr_top,die_area_um2,84715.9
 frr_top,excepted_endpoints,2
 frr_top,exceptions,6
-frr_top,hold_slack_ns,-0.0129
+frr_top,hold_slack_ns,-0.014113
 frr_top,max_delays_ns,6.504
 frr_top,period_ns,0.84
-frr_top,power_mw,187.118
-frr_top,setup_slack_ns,-0.022839
+frr_top,power_mw,258.923
+frr_top,setup_slack_ns,-0.022777
 frr_top,sweep_cycles_per_entry,0.125
 frr_top,synth_cells,22892
 frr_top,timed_endpoints,20307
-frr_top,wire_length_um,424447
+frr_top,wire_length_um,424461
 plane_monitor,bench_cycles,7528
 plane_monitor,bench_detect_latency,12
 plane_monitor,bench_event_rate,1
